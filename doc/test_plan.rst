@@ -106,18 +106,19 @@ test                        what it shows                                       
 =========================== =========================================================== ================ ===========
 ``check_good_problems``     ``check`` accepts every good problem (exit 0)               format           passing
 ``solve_small_good``        legal, balanced trunk for two sinks on one clock            R3, format       passing
-``solve_two_clocks_mux``    two clocks, a mux, two modes, N, MX and MY placements       R4, R9           passing
+``solve_two_clocks_mux``    two clocks, a mux, two modes, N, MX and MY placements       R4, R9           listed miss
 ``solve_three_clocks``      three clocks without a mux                                  synthetic        passing
 ``solve_mixed_sizes``       partitions of three sizes and insertion delays              synthetic        passing
-``solve_cut_tracks``        tracks cut by a channel routing blockage and power stacks   R8               passing
+``solve_cut_tracks``        tracks cut by a channel routing blockage and power stacks   R8               listed miss
 ``solve_one_direction``     a pin reachable only from below along M7                    R8               passing
-``solve_shared_driver_*``   the three R5 floorplans, each legal and balanced            R5               passing
-``solve_crowded_grid``      sixteen small partitions in a 4 x 4 grid with 10 um         synthetic        passing
+``solve_shared_driver_*``   the three R5 floorplans, each legal and balanced (``_a``    R5               listed miss
+                            and ``_b`` pass)
+``solve_crowded_grid``      sixteen small partitions in a 4 x 4 grid with 10 um         synthetic        listed miss
                             channels, legal and balanced
 ``crowded_detours``         the same grid with every rule but the 4 ps spread, so       synthetic        passing
                             detours that compete for one free track must not short
 ``unused_via_rule``         raising the M8 to M9 via resistance a hundredfold leaves    RC model         passing
-                            the solution and SPEF of ``small_good`` and
+                            the exit status, solution and SPEF of ``small_good`` and
                             ``two_clocks_mux`` unchanged, because no trunk via uses it
 ``r1_far_and_mux``          far pin at about 330/200 ps against a pin behind the mux    R1               passing
                             at 345/185 ps in sync: balanced at both corners (exit 0),
@@ -135,7 +136,8 @@ test                        what it shows                                       
 ``clock_summary_records``   every case that solves: the ``trunk`` records agree with    R12, R19         passing
                             the drawn trunk
 ``r4_mux_repeater``         the mux output drives one repeater within 10 um over at     R4               passing
-                            most 5 fF of wire, and both modes are balanced
+                            most 5 fF of wire, and both modes are balanced or their
+                            pins that miss are named
 ``r5_moved_port``           a sibling's port moved 30 um: a sink whose path changed     R5               passing
                             must get a new prediction, one whose path is the same
                             must keep it (0.05 ps)
@@ -149,13 +151,27 @@ test                        what it shows                                       
                             correction without its previous solution: exit 2, a
                             ``dome-engine: error:`` message, nothing written
 ``r10_correction_rounds``   a round with a correction is legal and says round 1, the    R10              passing
-                            same correction gives the same file, and a zero-residual
-                            round that keeps the trunk keeps its predictions
-``determinism``             the same problem gives the same solution and SPEF           R10              passing
+                            same correction gives the same exit status and file, and a
+                            zero-residual round that keeps the trunk keeps its
+                            predictions
+``determinism``             the same problem gives the same exit status, solution and   R10              passing
+                            SPEF
 ``solution_format``         only the documented records, summary with its keywords      format           passing
 ``reject_short_records``    each record kind of ``small_good`` with its last field      bad input        passing
                             cut off is refused (exit 2)
 =========================== =========================================================== ================ ===========
+
+The ``solve_*`` tests, ``shared_delay_stages`` and ``r5_sibling_correction``
+judge the 4 ps spread, so they need exit 0. The other tests that solve a good
+case judge something else, such as a via rule, the mux repeater, the
+correction rounds or repeatability. They go on after exit 4 when the engine
+has written its solution and SPEF and the solution holds ``miss`` records, and
+where they ask for a legal solution they then apply the rules for exit 4
+given above. Any other exit status, a missing solution or exit 4 without a
+``miss`` record fails them. The engine's end-to-end tests
+(``engine/tests/end_to_end.sh``, run by ``engine-unit``) follow the same rule
+in ``small`` and ``grid12``, while ``closed_loop``, ``sibling`` and
+``mux_modes`` judge the spread and need exit 0.
 
 In ``far_and_mux`` the insertion tables are set so that an unbalanced
 three-buffer trunk (about 163/99 ps to the far pin and 120/74 ps to the pin
@@ -206,11 +222,18 @@ spreads of 132.7 ps at SS and 138.2 ps at FF, and on ``far_and_mux`` with
 15.6 and 17.0 ps in sync, naming both pins and the merge whose settings cannot
 reach both corners. ``shared_delay_stages`` is a listed miss. One delay stage
 serves all three low sinks and the trunk has 19 buffers, but the spread is
-5.9 ps at SS and 5.0 ps at FF and the engine exits 4. ``trunk_input_slew`` is
-a listed miss because the format has no record for the buffer and mux inputs.
-The sinks' planned slews on every case are at most 53.9 ps. The ``solve_*``
-tests and those built on them that the engine leaves over the 4 ps spread are
-listed as well.
+5.9 ps at SS and 5.0 ps at FF and the engine exits 4. Its solution also has a
+buffer (``dome_buf_12``) whose output net is drawn but has no load, which the
+checker reports as a net that drives nothing. ``trunk_input_slew`` is a
+listed miss because the format has no record for the buffer and mux inputs.
+The sinks' planned slews on every case are at most 53.9 ps.
+
+The ``solve_*`` tests of ``two_clocks_mux``, ``cut_tracks``,
+``shared_driver_c`` and ``crowded_grid`` are listed as well, because the
+engine leaves worst spreads of 7.2, 9.7, 4.6 and 15.8 ps there and exits 4.
+The tests built on these cases pass on the solutions written with exit 4. In
+CI the ``engine-unit`` step is a listed miss for ``end_to_end_sibling``, whose
+round after the correction leaves 6.7 ps in sync at SS.
 
 Each new test was seen to fail on a bad input. The engine before shared trees
 exits 0 on ``out_of_reach`` with a 384 ps spread, gives each low sink of
@@ -221,6 +244,17 @@ engine the tool exits 0 on ``soc_fe_steep``, and the front end before exit
 status 4 stops without writing its outputs, so ``frontend_missed_target``
 fails on both. The checker commands behind these tests reject the hand-edited
 copies listed under the self tests.
+
+The handling of exit 4 was tried with stand-in engines that run the real one
+and then change its answer: exit 2 for every problem, exit 3 in place of 4,
+exit 4 with the ``miss`` records or the solution removed, a solution cut to
+its first 40 lines, and exit 0 and 4 swapped on the second solve of a
+comparison. Every test changed for exit 4 failed on each stand-in that
+reaches it, and so did ``small`` and ``grid12`` in ``end_to_end.sh``. The one
+exception is the solution cut short, which passes ``unused_via_rule`` and
+``determinism`` because they compare two solutions cut alike.
+``r5_moved_port`` reads only cases that exit 0, so it was seen to fail on the
+first stand-in alone.
 
 Merge unit tests
 ================
@@ -356,37 +390,55 @@ list stays true too.
 ==== ===================================== ========================= ======================== ====================================
 row  line                                  fault                     check                    result
 ==== ===================================== ========================= ======================== ====================================
-F1   ``engine/src/timing.cpp:223``         ``min`` to ``max``        ``make engine-test``     caught (``unused_via_rule``)
-F2   ``engine/src/problem.cpp:202``        ``need(4)`` dropped       ``make engine-test``     caught (``reject_short_records``,
+F1   ``engine/src/timing.cpp:236``         ``min`` to ``max``        ``make engine-test``     caught (``unused_via_rule``)
+F2   ``engine/src/problem.cpp:207``        ``need(4)`` dropped       ``make engine-test``     caught (``reject_short_records``,
                                                                                               the engine crashes)
-F3   ``flow/top/noc_chip.sdc:39``          output delay dropped      ``make sdc-check``       caught (two output ports without
+F3   ``flow/top/noc_chip.sdc:33``          output delay dropped      ``make sdc-check``       caught (two output ports without
                                                                                               an output delay)
-F4   ``engine/src/timing.cpp:70``          cache test dropped        ``make engine-test``     equivalent, passes as expected
+F4   ``engine/src/timing.cpp:71``          cache test dropped        ``make engine-test``     equivalent, passes as expected
 F5   ``flow/partition/tracks.txt:3``       M7 reservation dropped    ``make reach``           caught (no reserve record for M7)
-F9   ``engine/src/balance.cpp:124``        condition negated         ``make engine-test``     caught (``solve_two_clocks_mux``,
-                                                                                              the engine crashes)
-F11  ``engine/src/balance.cpp:512``        route freedom test        ``make engine-test``     caught (``crowded_detours``, exit 3
-                                           dropped                                            on a short)
-F12  ``engine/src/problem.cpp:224``        condition negated         ``make engine-test``     caught (``check_good_problems``)
+F9   ``engine/src/balance.cpp:741``        condition negated         ``make engine-test``     caught (``unused_via_rule``, the
+                                                                                              engine crashes)
+F12  ``engine/src/problem.cpp:234``        condition negated         ``make engine-test``     caught (``check_good_problems``)
+F15  ``engine/src/main.cpp:100``           internal-error exit       ``make engine-test``     missed, listed for the ``faults``
+                                           status dropped                                     step in ``tests/ci_known_misses.txt``
 ==== ===================================== ========================= ======================== ====================================
 
-Seven faults are caught and one is equivalent. The full run takes 3.5 minutes
-on four cores. The rows that left the table are kept in
-``tests/faults/removed.tsv``, so that their ids are not drawn again. F6, F7
-and F10 do not build with their fault. F8 was in the simplex solver, which
-the engine no longer used and which has been removed. F11 and F12 were drawn
-for F4 and F8 (F10 was drawn first and did not build).
+Lines are where the runner finds the row's text in the current tree. Six
+faults are caught, F4 is equivalent and F15 is missed. The engine rows were
+last run two copies at a time (``DOME_FAULT_JOBS=2``), which took 11 minutes.
+That run had no reduced arrangement, so F3 and F5 stopped at once, and their
+results are from the last run with those stages. The rows that left the table
+are kept in ``tests/faults/removed.tsv``, so that their ids are not drawn
+again. F6, F7, F10, F13 and F14 do not build with their fault. F8 was in the
+simplex solver, which the engine no longer used and which has been removed.
+F11's line went with the branch search that the shared-tree merges replaced.
+F11 and F12 were drawn for F4 and F8 (F10 was drawn first and did not build).
 
 F1 makes the timer take the M8 to M9 via rule (6.3 ohm) for the via between
 the two reserved layers instead of the M7 to M8 rule (8.2 ohm). The SPEF
-writer has its own lookup, so only the predictions move, by far less than any
-tolerance. ``unused_via_rule`` catches it because a rule that the trunk never
-draws must have no effect at all. F4 drops the test in front of a map
-``emplace``, which returns the existing entry when the key is already there,
-so a model file is only read again. F11 lets a branch take a detour that
-another branch of the same round has just taken. No earlier case had two
-branches competing for one free track, so ``crowded_grid`` was added. The
-engine then finds the short in its own spacing check and exits 3.
+writer has its own lookup, but the balancing reads the timer, so with F1
+planted and the rule raised a hundredfold the trunks of ``small_good`` and
+``two_clocks_mux`` are drawn differently. ``unused_via_rule`` catches it
+because a rule that the trunk never draws must have no effect at all. Before
+the tests went on after exit 4, ``unused_via_rule`` stopped on the exit 4 of
+``two_clocks_mux`` and was a listed miss, so F1 went uncaught. F4
+drops the test in front of a map ``emplace``, which returns the existing
+entry when the key is already there, so a model file is only read again.
+F11 let a branch take a detour that another branch of the same round had just
+taken. No earlier case had two branches competing for one free track, so
+``crowded_grid`` was added.
+
+F15 drops the ``return 1`` of the engine's handler for unexpected exceptions,
+so such an error would end with exit 0. No test catches it, because we found
+no input that reaches that handler. The readers raise every bad number,
+unreadable file and failed write as bad input (exit 2), and the remaining
+sources of a standard exception are lookups in the engine's own tables. We
+tried an empty problem, a problem that is a folder, empty and folder Liberty
+and model files, the solution, SPEF and log written into a folder that does
+not exist, non-numeric and extreme values in the problem, the Liberty files
+and the correction, and mux, mode and reach records that disagree. None gave
+exit 1, so F15 stays listed.
 
 F3 was first given ``make dome measure ARR=reduced``. That check cannot catch
 a dropped constraint, because the measurement times the paths that are
@@ -436,7 +488,7 @@ engine RC against OpenRCX       six 30 um reserved-track wires in a channel, ove
 extraction over a partition     a wire over a probe tile placed N, MX and MY gains           R15      ``make
                                 0.32 to 0.40 fF from the tile's M6; a broken mirror caught            extract-test``
 growth from predicted           largest per-pin growth less the smallest, per clock, mode    R18      ``growth.txt`` of
-to routed                       and corner, from the tool's report and the measurement               every dome
+to routed                       and corner, from the tool's report and the measurement                every dome
                                                                                                       measurement
 incremental replay reservation  a new top cell on an old trunk buffer site and a moved SRAM  R14,     not built yet
                                 keep-out under a kept M7 wire; sites and tracks reserved     R20
@@ -456,6 +508,9 @@ Open items
   mux inputs, so ``trunk_input_slew`` can judge only the sinks. The checker
   reads ``inslew`` records (pin, mode, corner, ps) for them, which we propose
   for the format.
+* Two bad partition models are not refused. A table with an empty
+  ``index_1 ()`` crashes the engine (signal 11), and ``time_unit : "0ps"``
+  gives exit 0 with ``nan`` predicted latencies. No test covers either yet.
 * ``frontend_missed_target`` runs in the ``frontend`` suite of the runner and
   not in ``frontend/tests/run``, because only the runner keeps a list of known
   misses.

@@ -9,6 +9,28 @@ rm -rf "$WORK" && mkdir -p "$WORK" && cd "$WORK"
 
 fail() { echo "FAIL: $*"; exit 1; }
 
+# solve ARGS...: runs the engine and leaves its exit status in $status. A
+# missed target (exit 4) lets the test go on, but only with the solution and
+# its miss records written.
+solve() {
+    local out="" i
+    for ((i = 1; i < $#; i++)); do
+        [[ ${!i} == --out ]] && { i=$((i + 1)); out=${!i}; }
+    done
+    rm -f "$out"
+    set +e
+    $DOME_ENGINE solve "$@"
+    status=$?
+    set -e
+    [[ $status -eq 0 || $status -eq 4 ]] || fail "solve exited $status"
+    [[ -s $out ]] || fail "solve exited $status without writing $out"
+    if [[ $status -eq 4 ]]; then
+        grep -q '^miss ' "$out" || fail "exit 4 without a miss record in $out"
+    else
+        ! grep -q '^miss ' "$out" || fail "exit 0 with miss records in $out"
+    fi
+}
+
 spread() {  # worst predicted spread per clock, mode and corner from the log
     awk '/^spread/ { if ($NF > worst) worst = $NF } END { print worst + 0 }' "$1"
 }
@@ -25,7 +47,8 @@ spread_ok() {  # every clock within 4 ps in every mode and corner, from the pred
 case $name in
 small)
     $TCLSH "$DATA/make_problem.tcl" problem.txt "$DATA" "$nldm" 1
-    $DOME_ENGINE solve --problem problem.txt --out solution.txt --spef trunk.spef --log run.log
+    solve --problem problem.txt --out solution.txt --spef trunk.spef --log run.log
+    first=$status
     grep -q '^dome-solution 1$' solution.txt || fail "no header"
     [[ $(grep -c '^predict ' solution.txt) -eq 16 ]] || fail "expected 16 predict records"
     grep -q '^\*D_NET clk_a ' trunk.spef || fail "no D_NET for clk_a"
@@ -37,13 +60,14 @@ small)
     awk '$1 !~ /^(dome-solution|units|round|cell|net|load|wire|via|predict|trunk|miss|summary)$/ { exit 1 }' solution.txt ||
         fail "unexpected record in a round-0 solution"
     cp solution.txt first.txt
-    $DOME_ENGINE solve --problem problem.txt --out again.txt --log again.log
+    solve --problem problem.txt --out again.txt --log again.log
+    [[ $status -eq $first ]] || fail "second run exited $status, the first $first"
     cmp -s first.txt again.txt || fail "two runs differ"
     ;;
 grid12)
     $TCLSH "$DATA/make_problem.tcl" problem.txt "$DATA" "$nldm" 3
     start=$(date +%s.%N)
-    $DOME_ENGINE solve --problem problem.txt --out solution.txt --spef trunk.spef --log run.log
+    solve --problem problem.txt --out solution.txt --spef trunk.spef --log run.log
     echo "run time $(echo "$(date +%s.%N) - $start" | bc) s"
     cat run.log
     [[ $(grep -c '^predict ' solution.txt) -eq 48 ]] || fail "expected 48 predict records"

@@ -28,8 +28,8 @@ done
 
 add_test engine crowded_detours
 test_crowded_detours() {
-    local dir=$scratch/solve/crowded_grid output
-    solve_once crowded_grid || return 1
+    local dir output
+    solved_dir crowded_grid || return 1
     output=$(tclsh "$checker" legal-any-spread "$dir/problem.txt" "$dir/solution.txt" "$dir/trunk.spef" 2>&1) ||
         note "$(echo "$output" | head -n 8 | sed 's/^ *//' | paste -sd';' -)"
     [[ -z $why ]]
@@ -41,27 +41,28 @@ test_crowded_detours() {
 
 add_test engine unused_via_rule
 test_unused_via_rule() {
-    local name dir
+    local name dir base expected
     for name in small_good two_clocks_mux; do
-        solve_once "$name" || continue
+        solved_dir "$name" || continue
+        base=$dir
+        expected=$status
         dir=$scratch/unused_via_rule/$name
         mkdir -p "$dir"
-        rm -f "$dir/solution.txt" "$dir/trunk.spef"
         awk '$1 == "via" && $2 == "M8" && $3 == "M9" { $5 = $5 * 100 } { print }' \
-            "$scratch/solve/$name/problem.txt" >"$dir/problem.txt"
-        if cmp -s "$scratch/solve/$name/problem.txt" "$dir/problem.txt"; then
+            "$base/problem.txt" >"$dir/problem.txt"
+        if cmp -s "$base/problem.txt" "$dir/problem.txt"; then
             note "$name: no M8 to M9 via record"
             continue
         fi
-        engine_run "$dir" solve --problem "$dir/problem.txt" --out "$dir/solution.txt" --spef "$dir/trunk.spef" || continue
-        if [[ $status -ne 0 ]]; then
-            note "$name: solve exited $status"
+        solve_file "$dir" || continue
+        if [[ $status -ne $expected ]]; then
+            note "$name: solve exited $status, and $expected without the change"
             continue
         fi
-        if ! cmp -s "$scratch/solve/$name/solution.txt" "$dir/solution.txt"; then
-            note "$name: the M8 to M9 via rule changed the solution ($(diff "$scratch/solve/$name/solution.txt" "$dir/solution.txt" | grep -m1 '^>'))"
+        if ! cmp -s "$base/solution.txt" "$dir/solution.txt"; then
+            note "$name: the M8 to M9 via rule changed the solution ($(diff "$base/solution.txt" "$dir/solution.txt" | grep -m1 '^>'))"
         fi
-        cmp -s <(grep -v '^\*DATE' "$scratch/solve/$name/trunk.spef") <(grep -v '^\*DATE' "$dir/trunk.spef") ||
+        cmp -s <(grep -v '^\*DATE' "$base/trunk.spef") <(grep -v '^\*DATE' "$dir/trunk.spef") ||
             note "$name: the M8 to M9 via rule changed the SPEF"
     done
     [[ -z $why ]]
@@ -82,43 +83,38 @@ test_r1_far_and_mux() {
     [[ -z $why ]]
 }
 
-# R4: the mux node gets a repeater at its output and is balanced in both modes
+# R4: the mux output gets its repeater. Both modes are balanced, or the
+# pins that miss are named.
 
 add_test engine r4_mux_repeater
 test_r4_mux_repeater() {
-    local dir=$scratch/solve/two_clocks_mux output
-    solve_once two_clocks_mux || return 1
+    local dir output
+    solved_dir two_clocks_mux || return 1
     output=$(tclsh "$checker" mux-repeater "$dir/problem.txt" "$dir/solution.txt") || note "$(echo "$output" | paste -sd';' -)"
-    legal "$dir"
+    legal_or_missed "$dir" "$status"
+    [[ -z $why ]]
 }
 
-# R5: a sibling under a shared driver whose load changes
+# R5: a sibling under a shared driver whose load changes. The changed case
+# must be legal, and a prediction must move exactly where its path changed.
+
+retimed_after() {
+    local name=$1 dir before output
+    solved_dir shared_driver_a || return 1
+    before=$dir
+    solved_dir "$name" || return 1
+    legal_or_missed "$dir" "$status"
+    output=$(tclsh "$checker" retimed "$before/problem.txt" "$before/solution.txt" "$dir/problem.txt" "$dir/solution.txt")
+    [[ $? -eq 0 ]] || note "$(echo "$output" | grep -v ': path' | paste -sd';' -)"
+    echo "$output" >"$dir/retimed.txt"
+    [[ -z $why ]]
+}
 
 add_test engine r5_moved_port
-test_r5_moved_port() {
-    local output
-    solve_once shared_driver_a || return 1
-    solve_once shared_driver_b || return 1
-    legal "$scratch/solve/shared_driver_b"
-    output=$(tclsh "$checker" retimed "$scratch/solve/shared_driver_a/problem.txt" "$scratch/solve/shared_driver_a/solution.txt" \
-        "$scratch/solve/shared_driver_b/problem.txt" "$scratch/solve/shared_driver_b/solution.txt")
-    [[ $? -eq 0 ]] || note "$(echo "$output" | grep -v ': path' | paste -sd';' -)"
-    echo "$output" >"$scratch/solve/shared_driver_b/retimed.txt"
-    [[ -z $why ]]
-}
+test_r5_moved_port() { retimed_after shared_driver_b; }
 
 add_test engine r5_heavier_pin
-test_r5_heavier_pin() {
-    local output
-    solve_once shared_driver_a || return 1
-    solve_once shared_driver_c || return 1
-    legal "$scratch/solve/shared_driver_c"
-    output=$(tclsh "$checker" retimed "$scratch/solve/shared_driver_a/problem.txt" "$scratch/solve/shared_driver_a/solution.txt" \
-        "$scratch/solve/shared_driver_c/problem.txt" "$scratch/solve/shared_driver_c/solution.txt")
-    [[ $? -eq 0 ]] || note "$(echo "$output" | grep -v ': path' | paste -sd';' -)"
-    echo "$output" >"$scratch/solve/shared_driver_c/retimed.txt"
-    [[ -z $why ]]
-}
+test_r5_heavier_pin() { retimed_after shared_driver_c; }
 
 # The timer saw both neighbours late by the shift that a heavier shared
 # driver gives (6.6 ps at SS, 2.4 ps at FF). The next round must react and
@@ -182,23 +178,25 @@ test_reject_correction_alone() {
 
 add_test engine r10_correction_rounds
 test_r10_correction_rounds() {
-    local dir=$scratch/r10_correction_rounds
-    solve two_clocks_mux "$dir/round0" || return 1
+    local dir=$scratch/r10_correction_rounds first
+    solve_missable two_clocks_mux "$dir/round0" || return 1
     tclsh "$checker" correction "$dir/round0/solution.txt" 1 "$dir/correction1.txt" \
         u_core_1_1/ck:func:slow:3.0 u_core_1_1/ck:sync:slow:3.0 u_core_1_1/ck:func:fast:1.2 u_core_1_1/ck:sync:fast:1.2 \
         u_mem_0/ck_loc:sync:slow:-2.5 u_mem_0/ck_loc:func:slow:-2.5
-    solve two_clocks_mux "$dir/round1" --correction "$dir/correction1.txt" --previous "$dir/round0/solution.txt" || return 1
-    legal "$dir/round1"
+    solve_missable two_clocks_mux "$dir/round1" --correction "$dir/correction1.txt" --previous "$dir/round0/solution.txt" || return 1
+    first=$status
+    legal_or_missed "$dir/round1" "$first"
     [[ $(awk '$1 == "round" {print $2}' "$dir/round1/solution.txt") == 1 ]] || note "round 1 solution says round $(awk '$1 == "round" {print $2}' "$dir/round1/solution.txt")"
 
     # same correction again, same answer
-    solve two_clocks_mux "$dir/round1_again" --correction "$dir/correction1.txt" --previous "$dir/round0/solution.txt" || return 1
+    solve_missable two_clocks_mux "$dir/round1_again" --correction "$dir/correction1.txt" --previous "$dir/round0/solution.txt" || return 1
+    [[ $status -eq $first ]] || note "the same correction exited $status, and $first before"
     cmp -s "$dir/round1/solution.txt" "$dir/round1_again/solution.txt" || note "the same correction gave another solution"
 
     # the timer agrees with every prediction: a trunk that stays must keep its figures
     tclsh "$checker" correction "$dir/round1/solution.txt" 2 "$dir/correction2.txt"
-    solve two_clocks_mux "$dir/round2" --correction "$dir/correction2.txt" --previous "$dir/round1/solution.txt" || return 1
-    legal "$dir/round2"
+    solve_missable two_clocks_mux "$dir/round2" --correction "$dir/correction2.txt" --previous "$dir/round1/solution.txt" || return 1
+    legal_or_missed "$dir/round2" "$status"
     if cmp -s <(tclsh "$checker" geometry "$dir/round1/solution.txt") <(tclsh "$checker" geometry "$dir/round2/solution.txt"); then
         local output
         output=$(tclsh "$checker" same-predictions "$dir/round1/solution.txt" "$dir/round2/solution.txt") ||
@@ -211,13 +209,17 @@ test_r10_correction_rounds() {
 
 add_test engine determinism
 test_determinism() {
-    local name
+    local name dir first expected again
     for name in two_clocks_mux cut_tracks shared_driver_a; do
-        solve_once "$name" || continue
-        solve "$name" "$scratch/determinism/$name" || continue
-        cmp -s "$scratch/solve/$name/solution.txt" "$scratch/determinism/$name/solution.txt" || note "$name: second solution differs"
+        solved_dir "$name" || continue
+        first=$dir
+        expected=$status
+        again=$scratch/determinism/$name
+        solve_missable "$name" "$again" || continue
+        [[ $status -eq $expected ]] || note "$name: second run exited $status, the first $expected"
+        cmp -s "$first/solution.txt" "$again/solution.txt" || note "$name: second solution differs"
         # a SPEF date is allowed to differ
-        cmp -s <(grep -v '^\*DATE' "$scratch/solve/$name/trunk.spef") <(grep -v '^\*DATE' "$scratch/determinism/$name/trunk.spef") ||
+        cmp -s <(grep -v '^\*DATE' "$first/trunk.spef") <(grep -v '^\*DATE' "$again/trunk.spef") ||
             note "$name: second SPEF differs"
     done
     [[ -z $why ]]
@@ -253,15 +255,23 @@ test_reject_short_records() {
 
 # Shared trees and missed targets
 
-# solve_missable CASE DIR: solves with a log; exit 0 or 4 must leave a
+# solve_missable CASE DIR [ARGS]: solves with a log; exit 0 or 4 must leave a
 # solution, with miss records exactly on exit 4
 solve_missable() {
     local name=$1 dir=$2
+    shift 2
     mkdir -p "$dir"
-    rm -f "$dir/solution.txt" "$dir/trunk.spef" "$dir/engine.log"
     render "$name" "$dir/problem.txt" || return 1
+    solve_file "$dir" "$@"
+}
+
+# solve_file DIR [ARGS]: the same for a problem already in DIR/problem.txt
+solve_file() {
+    local dir=$1 misses
+    shift
+    rm -f "$dir/solution.txt" "$dir/trunk.spef" "$dir/engine.log"
     engine_run "$dir" solve --problem "$dir/problem.txt" --out "$dir/solution.txt" --spef "$dir/trunk.spef" \
-        --log "$dir/engine.log" || return 1
+        --log "$dir/engine.log" "$@" || return 1
     if [[ $status -ne 0 && $status -ne 4 ]]; then
         note "solve exited $status: $(head -c 300 "$dir/stderr")"
         return 1
@@ -270,11 +280,26 @@ solve_missable() {
         note "solve exited $status but wrote no solution or SPEF"
         return 1
     fi
-    local misses
     misses=$(grep -c '^miss ' "$dir/solution.txt")
-    [[ $status -eq 0 && $misses -gt 0 ]] && note "exit 0 with $misses miss records"
-    [[ $status -eq 4 && $misses -eq 0 ]] && note "exit 4 without a miss record"
-    [[ -z $why ]]
+    if [[ $status -eq 0 && $misses -gt 0 ]]; then
+        note "exit 0 with $misses miss records"
+        return 1
+    fi
+    if [[ $status -eq 4 && $misses -eq 0 ]]; then
+        note "exit 4 without a miss record"
+        return 1
+    fi
+    return 0
+}
+
+# legal_or_missed DIR STATUS: every rule after exit 0, and after exit 4 every
+# rule but the spread, with the pins over it named
+legal_or_missed() {
+    case $2 in
+        0) legal "$1" ;;
+        4) legal_with_misses "$1" ;;
+        *) note "solve exited $2" ;;
+    esac
 }
 
 # legal_with_misses DIR: legal but for the spread, every clock, mode and
@@ -330,20 +355,24 @@ test_shared_delay_stages() {
 solving_cases=("${good_cases[@]}" low_group out_of_reach far_and_mux)
 
 # solved_dir CASE: sets $dir to a folder with the case solved once in this
-# run, reusing the folder of solve_once where that has been done
-declare -A missable
+# run and $status to the engine's exit status there, reusing the folder of
+# solve_once where that has been done
+declare -A missable missable_status
 solved_dir() {
     local name=$1 saved=$why
     if [[ ${solved[$name]:-} == ok ]]; then
         dir=$scratch/solve/$name
+        status=0
         return 0
     fi
     dir=$scratch/solve_missable/$name
     if [[ -z ${missable[$name]:-} ]]; then
         why=""
         if solve_missable "$name" "$dir"; then missable[$name]=ok; else missable[$name]=$why; fi
+        missable_status[$name]=${status:-}
         why=$saved
     fi
+    status=${missable_status[$name]}
     if [[ ${missable[$name]} != ok ]]; then
         note "$name: ${missable[$name]}"
         return 1
