@@ -236,7 +236,12 @@ proc dome_cts::trunk_shapes {solution} {
                 set length [expr {int(ceil($min_area / [$layer getWidth] / 2.0)) * 2}]
                 set length [expr {max($length, 2 * [via_reach $below $layer], 2 * [via_reach $above $layer])}]
                 set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-                foreach point [dict get $points [$layer getName]] {
+                # Patches on M1 to M3 stay along the layer. Turned, they are
+                # wrong-way metal wider than the via below, and the engine has
+                # already checked them straight against the other nets' stubs.
+                set narrow [expr {[$layer getRoutingLevel] <= 3 && [$layer getWidth] < 0.025 * $dbu_per_um}]
+                set neighbours [expr {$narrow ? "" : [dict get $points [$layer getName]]}]
+                foreach point $neighbours {
                     lassign $point other px py
                     set along [expr {$horizontal ? abs($px - $x) : abs($py - $y)}]
                     set across [expr {$horizontal ? abs($py - $y) : abs($px - $x)}]
