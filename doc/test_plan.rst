@@ -127,7 +127,7 @@ test                        what it shows                                       
 ``missed_target_report``    ``out_of_reach``: a sink 520 ps later at SS and 60 ps       R1, R16          passing
                             later at FF than its sibling. Exit 4, a legal solution
                             and SPEF, ``miss`` records and log lines for the pins
-``shared_delay_stages``     ``low_group``: three sinks with 65 ps (SS) less insertion   R16, R19         listed miss
+``shared_delay_stages``     ``low_group``: three sinks with 65 ps (SS) less insertion   R16, R19         passing
                             than six others. Exit 0 and legal, every delay stage on a
                             low sink's path serves all three (or the log names the
                             private branch), at most 20 trunk buffers
@@ -220,17 +220,18 @@ With the shared-tree engine, ``missed_target_report``, ``r1_far_and_mux`` and
 ``clock_summary_records`` pass. On ``out_of_reach`` the engine exits 4 with
 spreads of 132.7 ps at SS and 138.2 ps at FF, and on ``far_and_mux`` with
 15.6 and 17.0 ps in sync, naming both pins and the merge whose settings cannot
-reach both corners. ``shared_delay_stages`` is a listed miss. One delay stage
-serves all three low sinks and the trunk has 19 buffers, but the spread is
-5.9 ps at SS and 5.0 ps at FF and the engine exits 4. Its solution also has a
-buffer (``dome_buf_12``) whose output net is drawn but has no load, which the
-checker reports as a net that drives nothing. ``trunk_input_slew`` is a
+reach both corners. ``shared_delay_stages`` passes since the balance offers
+new routes together with a resized repeater and keeps the routes offered to
+two sides of one merge apart. Before that, the spread on ``low_group`` was
+5.9 ps at SS and 5.0 ps at FF, and two sides had taken routes over the same
+track, which left a buffer (``dome_buf_12``) whose output net had no load.
+``trunk_input_slew`` is a
 listed miss because the format has no record for the buffer and mux inputs.
 The sinks' planned slews on every case are at most 53.9 ps.
 
 The ``solve_*`` tests of ``two_clocks_mux``, ``cut_tracks``,
 ``shared_driver_c`` and ``crowded_grid`` are listed as well, because the
-engine leaves worst spreads of 7.2, 9.7, 4.6 and 15.8 ps there and exits 4.
+engine leaves worst spreads of 6.9, 9.9, 4.4 and 12.8 ps there and exits 4.
 The tests built on these cases pass on the solutions written with exit 4. In
 CI the ``engine-unit`` step is a listed miss for ``end_to_end_sibling``, whose
 round after the correction leaves 6.7 ps in sync at SS.

@@ -1177,6 +1177,17 @@ point down to its own root:
   60 um longer, with lengths at least 3 um apart. A repeater at either end
   keeps its straight exit.
 * Another size for the side's lowest repeater, a finer step than a stage.
+* A new route for the longest wire together with another size for the
+  repeater that drives it, up to three sizes either way. The wire's own RC
+  delay is the same at both corners, while the driver's delay scales with the
+  corner. A longer route behind a larger repeater therefore adds delay at a
+  low slow-to-fast ratio (below 1 in places), and a shorter route behind a
+  smaller repeater at a high one. These are the settings that close a merge
+  whose sides are off in opposite directions at the two corners, and the
+  larger repeater keeps the slew of the longer wire within the limit.
+
+The routes offered to one side are closed to the sides after it, so that two
+sides of a merge never take wires over the same track.
 
 Every setting is applied and the whole tree is timed again at every corner.
 The delay and capacitance of each knob therefore come from the Liberty

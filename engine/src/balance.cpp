@@ -17,6 +17,8 @@ const int kRouteOptions = 8;
 const int kMaxStages = 10;
 // Sizes tried for the stage that drives a side's subtree, smallest first
 const int kLastSizes = 2;
+// Sizes tried either way for the repeater behind a new route
+const int kOtherSizes = 3;
 const int kPasses = 6;
 const double kMergeTolerance = 0.5;  // ps at each corner
 const double kRowGap = 4.1;          // um between two buffers on one horizontal track
@@ -407,14 +409,45 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
     for (auto& setting : present)
         for (auto& placement : setting.placements) builder_.sites.release(placement);
 
+    // The routes offered to one side are closed to the sides after it, so
+    // that no pair of settings puts two wires on one track.
+    std::vector<int> held;
     for (size_t s = 0; s < sides.size(); ++s) {
         Side& side = sides[s];
         const Setting& now = present[s];
         bool upperStraight = now.upper != mergeNode;
         bool lowerStraight = now.lower != side.lower;
         std::vector<std::vector<int>> routes = routeOptions(now.upper, now.lower, now.path, upperStraight, lowerStraight);
+        for (auto& route : routes)
+            for (size_t i = 1; i + 1 < route.size(); ++i)
+                if (builder_.owner[route[i]] < 0) {
+                    builder_.owner[route[i]] = tree.net;
+                    held.push_back(route[i]);
+                }
         double nowLength = 0;
         for (size_t i = 1; i < now.path.size(); ++i) nowLength += graph.distanceAlong(now.path[i - 1], now.path[i]);
+
+        // A setting with the repeater at tree node `index` of `base` in
+        // another size
+        auto resizedKnob = [&](const Tree& base, int index, const std::string& size, int top, int bottom, Setting setting,
+                               Knob knob) {
+            Placement placement;
+            if (!builder_.placeAt(base.nodes[index].node, size, placement)) return;
+            Tree trial = base;
+            trial.nodes[index].buffer = size;
+            trial.nodes[index].placement = placement;
+            std::vector<TreeTiming> trialTiming = timeTree(t, trial);
+            if (!legal(trial, trialTiming)) return;
+            std::vector<double> delay;
+            sideDelay(t, trial, trialTiming, top, bottom, delay);
+            for (size_t k = 0; k < delay.size(); ++k) knob.delay.push_back(delay[k] - side.merge.delay[k]);
+            knob.cap = trialTiming[0].wireCap + trialTiming[0].pinCap - baseCap;
+            setting.resized = base.nodes[index].node;
+            setting.resizedCell = size;
+            setting.resizedPlacement = placement;
+            side.merge.knobs.push_back(knob);
+            side.settings.push_back(setting);
+        };
         for (auto& path : routes) {
             double length = 0;
             for (size_t i = 1; i < path.size(); ++i) length += graph.distanceAlong(path[i - 1], path[i]);
@@ -508,6 +541,35 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
                     side.settings.push_back(setting);
                 }
             }
+
+            // A new route behind its own repeater in another size. The wire's
+            // own delay is the same at both corners while a driver's scales
+            // with the corner, so a longer route behind a larger driver adds
+            // delay at a lower slow-to-fast ratio than any stage or plain
+            // detour, and a shorter one behind a smaller driver at a higher
+            // ratio. The nearest sizes either way are tried.
+            int driver = indexOf(routed, now.upper);
+            if (path != now.path && now.upper != mergeNode && driver >= 0 && !routed.nodes[driver].buffer.empty() &&
+                !routed.nodes[driver].stage) {
+                const TreeNode& n = routed.nodes[driver];
+                const auto at = std::find(sizes.begin(), sizes.end(), n.buffer);
+                const int current = static_cast<int>(at - sizes.begin());
+                builder_.sites.release(n.placement);
+                for (int step = -kOtherSizes; step <= kOtherSizes; ++step) {
+                    int index = current + step;
+                    if (step == 0 || at == sizes.end() || index < 0 || index >= static_cast<int>(sizes.size())) continue;
+                    Knob knob;
+                    knob.stages = -static_cast<int>(now.stages.size());
+                    knob.detour = length - nowLength;
+                    Setting setting;
+                    setting.upper = now.upper;
+                    setting.lower = now.lower;
+                    setting.path = path;
+                    setting.detour = knob.detour;
+                    resizedKnob(routed, driver, sizes[index], routedMerge, routedLower, setting, knob);
+                }
+                builder_.sites.occupy(n.placement, problem_.buffer(n.buffer)->width);
+            }
         }
         // The side's lowest repeater in every other size that fits its
         // site, a finer step than a stage
@@ -520,27 +582,8 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
         if (repeater >= 0) {
             const TreeNode& n = tree.nodes[repeater];
             builder_.sites.release(n.placement);
-            for (auto& size : sizes) {
-                if (size == n.buffer) continue;
-                Placement placement;
-                if (!builder_.placeAt(n.node, size, placement)) continue;
-                Tree trial = tree;
-                trial.nodes[repeater].buffer = size;
-                trial.nodes[repeater].placement = placement;
-                std::vector<TreeTiming> trialTiming = timeTree(t, trial);
-                if (!legal(trial, trialTiming)) continue;
-                std::vector<double> delay;
-                sideDelay(t, trial, trialTiming, m, segmentBottom[s], delay);
-                Knob knob;
-                for (size_t k = 0; k < delay.size(); ++k) knob.delay.push_back(delay[k] - side.merge.delay[k]);
-                knob.cap = trialTiming[0].wireCap + trialTiming[0].pinCap - baseCap;
-                Setting setting = now;
-                setting.resized = n.node;
-                setting.resizedCell = size;
-                setting.resizedPlacement = placement;
-                side.merge.knobs.push_back(knob);
-                side.settings.push_back(setting);
-            }
+            for (auto& size : sizes)
+                if (size != n.buffer) resizedKnob(tree, repeater, size, m, segmentBottom[s], now, Knob());
             builder_.sites.occupy(n.placement, problem_.buffer(n.buffer)->width);
         }
 
@@ -552,6 +595,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
             side.settings.push_back(now);
         }
     }
+    for (int node : held) builder_.owner[node] = -1;
 
     // Two sides both move; beyond two, the latest side stays as it is and
     // every other side is balanced against it.
