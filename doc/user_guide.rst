@@ -343,12 +343,12 @@ The rows are followed by these tables:
 * the spread of every clock, mode and corner (pins, earliest, latest, spread),
 * the falling latency of every pin, for information,
 * ``Trunk pins over the slew limit``, every pin of a trunk net (buffer inputs
-  included) whose slew at the timer exceeds ``-slew``, which do not make a
-  row miss and do not change the exit status,
+  included) whose slew at the timer exceeds ``-slew``. A buffer or mux input
+  among them makes no row miss but sets exit status 4,
 * ``Trunk as drawn``, the wire and pin capacitance and buffer count from the
   engine's ``summary`` record,
-* ``Rounds``, with the stop reason, the worst spread and the count of missing
-  rows,
+* ``Rounds``, with the stop reason, the worst spread, the count of missing
+  rows and the count of trunk buffer and mux inputs over the slew limit,
 * the trunk of every clock from the engine's ``trunk`` records of the kept
   round (wire length per layer, buffers, capacitance at the first corner and
   the trunk part of the latency by mode and corner),
@@ -427,8 +427,8 @@ status      ``bin/dome-cts``                               ``dome-engine``
 3                                                          no legal trunk (``dome-engine: error: no
                                                            legal solution:``)
 4           every output written, at least one row         solution and SPEF written, a clock over 4 ps,
-            missing                                        and a ``miss`` record per pin, mode and
-                                                           corner that misses
+            missing or a trunk buffer or mux input over    and a ``miss`` record per pin, mode and
+            the slew limit at the last timer pass          corner that misses
 =========== ============================================== =============================================
 
 The tool prints its error on stderr as one message starting with
@@ -581,6 +581,9 @@ first round:
    dome-cts: round 0, worst spread 3.84 ps
    dome-cts: round 0 kept, worst spread 3.84 ps, 0 pin rows missing, 18.9 s
 
+(The tool of that run printed no count of trunk inputs over the slew limit
+and exited 0. It now adds that count to the line, here 1, and exits 4.)
+
 Its exit status was 0. The report's spread table and trunk summary were:
 
 .. code-block:: text
@@ -606,7 +609,8 @@ Its exit status was 0. The report's spread table and trunk summary were:
    clk_spm       2.2      3.3     60.2     63.5       2    13.72  func/slow 131.6..131.6 func/fast 71.2..71.2
 
 Note that one trunk buffer input ends 0.5 ps over the 60 ps limit at the slow
-corner. This is listed but is not a row miss, so the status stays 0. In sync
+corner. This is not a row miss, but it counts towards the exit status, which
+the tool of this run did not yet do. In sync
 mode the scratchpad's ``clk_core`` is on ``clk_noc``, which then has four
 pins. The mux tree counts under both clocks in the per-clock table, so its
 buffer counts add up to one more than the eight of the summary.

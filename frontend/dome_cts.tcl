@@ -306,17 +306,20 @@ proc dome_cts::run {args} {
     }
     file copy -force $out/rcx.$best_round.spef $out/trunk.spef
     write_changes $out/changes.tcl $solution $views
-    set misses [write_report $out/report.txt $measured $results $options $rounds "$stop, round $best_round kept" $solution]
+    lassign [write_report $out/report.txt $measured $results $options $rounds "$stop, round $best_round kept" $solution] \
+        misses over_slew
     write_trunk_table $out/report.txt $solution
     file delete -force $out/work
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-    puts [format "dome-cts: round %d kept, worst spread %.2f ps, %d pin rows missing, %.1f s" $best_round $worst $misses $seconds]
+    puts [format "dome-cts: round %d kept, worst spread %.2f ps, %d pin rows missing, %d trunk inputs over the slew limit, %.1f s" \
+        $best_round $worst $misses $over_slew $seconds]
     set f [open $out/runtime.txt w]
     puts $f [format "%.1f s, %d rounds, round %d kept" $seconds $rounds $best_round]
     close $f
 
-    # Every output is written; status 4 says that a pin missed its target.
-    return [expr {$misses > 0 ? 4 : 0}]
+    # Every output is written; status 4 says that a pin missed its target or
+    # that a trunk input is over the slew limit.
+    return [expr {$misses + $over_slew > 0 ? 4 : 0}]
 }
 
 # Trunk figures of the kept round, one row per clock, appended to the report

@@ -381,11 +381,15 @@ proc dome_cts::write_report {path measured results options rounds stop solution}
     }
 
     set slew_misses {}
+    set buffer_pins {}
     dict for {mode by_corner} $results {
         dict for {corner result} $by_corner {
             dict for {pin slew} [dict get $result slews] {
                 if {$slew > $slew_limit} {
                     lappend slew_misses [format "%s %s %s %.1f" $pin $mode $corner $slew]
+                    if {![dict exists $measured $mode $corner $pin] && $pin ni $buffer_pins} {
+                        lappend buffer_pins $pin
+                    }
                 }
             }
         }
@@ -400,7 +404,8 @@ proc dome_cts::write_report {path measured results options rounds stop solution}
         puts $f [format "\nTrunk as drawn: wire %s fF, pins %s fF, %s buffers" \
             [dict get $summary wirecap] [dict get $summary pincap] [dict get $summary buffers]]
     }
-    puts $f "\nRounds: $rounds, stopped: $stop, worst spread [format %.2f [worst_spread $spreads]] ps, pins missing: $misses"
+    puts $f "\nRounds: $rounds, stopped: $stop, worst spread [format %.2f [worst_spread $spreads]] ps, pins missing: $misses,\
+        trunk buffer and mux inputs over the slew limit: [llength $buffer_pins]"
     close $f
-    return $misses
+    return [list $misses [llength $buffer_pins]]
 }

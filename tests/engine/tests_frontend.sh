@@ -122,6 +122,25 @@ test_frontend_rejects_unknown_layer() {
 # A target out of reach: u_b's insertion is 520 ps later at SS and 60 ps
 # later at FF than u_a's. The tool writes every output, gives each missing
 # row a reason and exits 4.
+# The report counts a trunk buffer input over the slew limit, so the tool's
+# exit status says so even when every pin meets its target.
+
+add_test frontend frontend_report_slew
+test_frontend_report_slew() {
+    local dir=$scratch/frontend/report_slew slew answer
+    mkdir -p "$dir"
+    for slew in 55.0 70.0; do
+        answer=$(DOME_TEST_SLEW=$slew tclsh "$frontend_cases/report_slew.tcl" "$root" "$dir/report_$slew.txt" 2>&1)
+        case $slew in
+            55.0) [[ $answer == "0 0" ]] || note "slew $slew: write_report returned '$answer', expected '0 0'" ;;
+            70.0) [[ $answer == "0 1" ]] || note "slew $slew: write_report returned '$answer', expected '0 1'"
+                  grep -q "dome_buf_0/A func slow 70.0" "$dir/report_$slew.txt" 2>/dev/null ||
+                      note "the report does not list dome_buf_0/A over the limit" ;;
+        esac
+    done
+    [[ -z $why ]]
+}
+
 add_test frontend frontend_missed_target
 test_frontend_missed_target() {
     local dir=$scratch/frontend/missed_target file corner
