@@ -37,6 +37,31 @@ source [dict get $job rc_script]
 set ::env(DOME_MODE) [dict get $job mode]
 read_sdc [dict get $job sdc]
 
+# Static inputs of trunk cells
+# OpenSTA 26Q2 merges the slew of an arc from a pin held by case analysis
+# into the cell's output, so the clock mux's select pins, several hundred ps
+# slow on their long nets, set the clock slew behind the mux. Only trunk nets
+# carry the clock, so every arc from another input of a trunk driver is
+# disabled. The dome path buffers those inputs beside the cell before routing,
+# which leaves the routed chip's timer with the clock arc's slew as well.
+set trunk_nets [dict get $job nets]
+foreach name $trunk_nets {
+    set trunk_net [get_nets -quiet $name]
+    if {$trunk_net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $trunk_net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+            set net [get_nets -quiet -of_objects $input]
+            if {$net ne "" && [get_full_name $net] ni $trunk_nets} {
+                set_disable_timing -from [get_property $input lib_pin_name] \
+                    -to [get_property $driver lib_pin_name] $cell
+            }
+        }
+    }
+}
+
 # Parasitics
 # Placement estimates first, so that only the trunk nets take the extracted RC.
 estimate_parasitics -placement

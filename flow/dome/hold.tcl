@@ -6,31 +6,40 @@ read_db $::env(DOME_IN)
 hold_trunk
 puts "dome: [llength [trunk_nets]] trunk nets held"
 
-# Keep-out two layers under the trunk
-# A signal wire that runs along a trunk wire two layers down (M5 under M7, M6
-# under M8) couples to it over its whole run, and the tool's loop cannot see a
-# wire that is routed later. Four tracks either side are blocked for signal
-# routing. The splice removes these obstructions with the keep-free ones.
-# Over a partition the abstract blocks those layers already, and within 2 um
-# of its edge the band is left open, because the partition's data pins on M4
-# and M5 need the tracks there for access.
+# Keep-outs around the trunk
+# The tool's loop extracts the trunk without signal wiring, so signal routing
+# is kept out of the reach that the extraction rules give coupling. Along every
+# drawn M7 and M8 wire:
+#
+#   own layer        4 M7 or 5 M8 tracks either side (OpenRCX couples M7 wires
+#                    up to 0.24 um apart and M8 wires up to 0.32 um)
+#   two layers down  4 tracks either side, M5 only outside 2 um of a
+#                    partition, whose data pins on M5 need the tracks there
+#   one layer down   4 tracks either side within 2 um of a partition edge,
+#                    where pin access wiring would otherwise rise beside it
+#
+# No partition pin lies on M6 to M8. The splice removes these obstructions
+# with the keep-free ones.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set margin 2000
-set partitions {}
+set grown {}
+set shrunk {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend partitions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        lappend grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lappend shrunk [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+            [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
     }
 }
 
 # Pieces of the interval lo..hi along a band across cross_lo..cross_hi that
-# lie outside every partition
-proc open_pieces {vertical cross_lo cross_hi lo hi} {
+# lie outside every box
+proc outside {boxes vertical cross_lo cross_hi lo hi} {
     set pieces [list [list $lo $hi]]
-    foreach box $::partitions {
+    foreach box $boxes {
         lassign $box x0 y0 x1 y1
         if {$vertical} {
             set a0 $x0; set a1 $x1; set b0 $y0; set b1 $y1
@@ -59,7 +68,46 @@ proc open_pieces {vertical cross_lo cross_hi lo hi} {
     return $pieces
 }
 
-set shielded 0
+# Pieces within 2 um of a partition edge, on either side of it
+proc edge_pieces {vertical cross_lo cross_hi lo hi} {
+    set inside {}
+    set at $lo
+    foreach piece [lsort -integer -index 0 [outside $::grown $vertical $cross_lo $cross_hi $lo $hi]] {
+        lassign $piece p0 p1
+        if {$p0 > $at} {
+            lappend inside [list $at $p0]
+        }
+        set at $p1
+    }
+    if {$at < $hi} {
+        lappend inside [list $at $hi]
+    }
+    set pieces {}
+    foreach piece $inside {
+        lappend pieces {*}[outside $::shrunk $vertical $cross_lo $cross_hi {*}$piece]
+    }
+    return $pieces
+}
+
+# One band of half-width half on layer, along the wire's centre line
+proc band {layer vertical centre half pieces} {
+    foreach piece $pieces {
+        lassign $piece lo hi
+        if {$vertical} {
+            odb::dbObstruction_create $::block $layer [expr {$centre - $half}] $lo [expr {$centre + $half}] $hi
+        } else {
+            odb::dbObstruction_create $::block $layer $lo [expr {$centre - $half}] $hi [expr {$centre + $half}]
+        }
+    }
+    return [llength $pieces]
+}
+
+proc half_width {layer tracks} {
+    return [expr {$tracks * [$layer getPitch] + [$layer getWidth] / 2}]
+}
+
+set beside {M7 4 M8 5}
+set counts {same 0 below 0 edge 0}
 foreach net [trunk_nets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
@@ -71,26 +119,31 @@ foreach net [trunk_nets] {
             if {$name ni {M7 M8}} {
                 continue
             }
-            set below [$tech findLayer [expr {$name eq "M7" ? "M5" : "M6"}]]
-            set half [expr {4 * [$below getPitch] + [$below getWidth] / 2}]
-            set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
-            if {$name eq "M7"} {
-                set centre [expr {($x0 + $x1) / 2}]
-                foreach piece [open_pieces 1 [expr {$centre - $half}] [expr {$centre + $half}] $y0 $y1] {
-                    lassign $piece lo hi
-                    odb::dbObstruction_create $block $below [expr {$centre - $half}] $lo [expr {$centre + $half}] $hi
-                    incr shielded
-                }
+            set vertical [expr {$name eq "M7"}]
+            if {$vertical} {
+                set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set lo [$sbox yMin]; set hi [$sbox yMax]
             } else {
-                set centre [expr {($y0 + $y1) / 2}]
-                foreach piece [open_pieces 0 [expr {$centre - $half}] [expr {$centre + $half}] $x0 $x1] {
-                    lassign $piece lo hi
-                    odb::dbObstruction_create $block $below $lo [expr {$centre - $half}] $hi [expr {$centre + $half}]
-                    incr shielded
-                }
+                set centre [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                set lo [$sbox xMin]; set hi [$sbox xMax]
             }
+
+            # own layer, past the wire's ends as well
+            set half [half_width $layer [dict get $beside $name]]
+            dict incr counts same [band $layer $vertical $centre $half [list [list [expr {$lo - $half}] [expr {$hi + $half}]]]]
+
+            # two layers down
+            set below [$tech findLayer [expr {$vertical ? "M5" : "M6"}]]
+            set half [half_width $below 4]
+            set pieces [expr {$vertical ? [outside $grown 1 [expr {$centre - $half}] [expr {$centre + $half}] $lo $hi] : [list [list $lo $hi]]}]
+            dict incr counts below [band $below $vertical $centre $half $pieces]
+
+            # one layer down, near partition edges
+            set under [$tech findLayer [expr {$vertical ? "M6" : "M7"}]]
+            set half [half_width $under 4]
+            dict incr counts edge [band $under $vertical $centre $half [edge_pieces $vertical [expr {$centre - $half}] [expr {$centre + $half}] $lo $hi]]
         }
     }
 }
-puts "dome: $shielded pieces of trunk wire kept clear two layers down"
+puts "dome: trunk wires kept clear on their own layer in [dict get $counts same] pieces, two layers down in [dict get $counts below], one layer down near partitions in [dict get $counts edge]"
 write_db $::env(DOME_OUT)

@@ -31,8 +31,47 @@ proc check_trunk_spef {} {
     }
 }
 
+# Static inputs of trunk cells
+# The clock mux's select pins sit on long nets that slew by several hundred
+# ps, and OpenSTA 26Q2 merges that slew into the mux output although the pins
+# are held by case analysis. The tool's timer disables those arcs, so each
+# such pin gets a buffer of its own beside the cell, which keeps its slew near
+# that of the clock input. Done once, before the first estimate.
+proc buffer_static_inputs {} {
+    set trunk [lmap net [trunk_nets] { $net getName }]
+    set added {}
+    foreach net [trunk_nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach input [[$iterm getInst] getITerms] {
+                set other [$input getNet]
+                if {![$input isInputSignal] || $other eq "NULL" || [$other getName] in $trunk} {
+                    continue
+                }
+                lassign [$input getAvgXY] found x y
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$other getName] -load_pins [list [$input getName]] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name dome_static_buf
+                foreach driver [[$input getNet] getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        lappend added "[[$driver getInst] getName] on [$input getName]"
+                    }
+                }
+            }
+        }
+    }
+    foreach line $added {
+        puts "dome: static input buffer $line"
+    }
+}
+
 rename estimate_parasitics dome_estimate_parasitics
 proc estimate_parasitics {args} {
+    if {![info exists ::static_buffered]} {
+        buffer_static_inputs
+        set ::static_buffered 1
+    }
     check_trunk_spef
     dome_estimate_parasitics {*}$args
     foreach corner $::env(DOME_CORNER) {

@@ -64,6 +64,18 @@ foreach group [lsort [dict keys $groups]] {
     lappend lines [format "%-8s %-5s %-7s %4d  %+9.2f  %-17s %+10.2f  %-17s %6.2f" {*}$group [llength $moves] \
         $low $low_pin $high $high_pin [expr {$high - $low}]]
 }
+
+# Every pin, latest change first within its clock, mode and corner
+lappend lines "" [format "%-8s %-5s %-7s %-28s %9s %9s %7s" clock mode corner pin predicted routed change]
+foreach group [lsort [dict keys $groups]] {
+    foreach move [lsort -real -decreasing -index 0 [dict get $groups $group]] {
+        lassign $move change pin
+        set key [join [list {*}$group $pin] ,]
+        lappend lines [format "%-8s %-5s %-7s %-28s %9.2f %9.2f %+7.2f" {*}$group $pin \
+            [dict get $predicted $key] [dict get $routed $key] $change]
+    }
+}
+
 if {$out_path ne ""} {
     set f [open $out_path w]
     puts $f [join $lines \n]
