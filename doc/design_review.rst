@@ -276,6 +276,8 @@ findings continue the numbering.
        child. Buffering keeps sibling cell and wire content alike.
      - unit test ``spec_review_case`` (both corners within 1 ps) and five more
        ``spec_*`` tests; first-arrangement spreads in ``runs/release_1.0.md``
+       and, with a new route and a resized repeater as one low-ratio knob,
+       in ``runs/balance_knobs.md``
    * - R17
      - medium
      - The dome path's repair read the engine's RC, which the loop no longer
@@ -297,7 +299,9 @@ findings continue the numbering.
      - Growth per clock, mode and corner is the largest per-pin growth less
        the smallest, explained wherever it passes 3 ps.
      - ``growth.txt`` of every dome-path measurement
-       (``flow/measure/growth.tcl``); the tables of ``runs/release_1.0.md``
+       (``flow/measure/growth.tcl``); the tables of ``runs/release_1.0.md``;
+       the trace of the release's 9.2 ps and its fixes in
+       ``runs/growth_trace.md``
    * - R19
      - medium
      - The budget used 0.15 fF/um for repeater spacing and 0.09 fF/um for the
@@ -308,7 +312,8 @@ findings continue the numbering.
        estimate is redone once the partitions' M5 and M6 are in the
        extraction.
      - ``make rc-test``; wire length per layer and capacitance against the bar
-       in ``runs/release_1.0.md``
+       in ``runs/release_1.0.md``, and against the baseline's routed clock
+       wiring in ``runs/balance_knobs.md``
    * - R20
      - high
      - After the netlist drop the rebuilt start database reruns top placement

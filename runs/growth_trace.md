@@ -163,11 +163,11 @@ The netlist proof covers the two buffers.
 
 ## Before and after
 
-Run B has the changes of this record: `make dome ARR=first`, `make measure ARR=first
-PATHS=dome` and `make compare ARR=first` on the release's start database and
-baseline. Its tool run kept round 6 (worst spread per round 8.60, 8.84, 8.60,
-10.67, 7.62, 8.60, 7.61 and 28.11 ps), so the trunk differs from the
-release's. Growth in ps:
+Run B has the changes of this record: `make dome ARR=first`, `make measure
+ARR=first PATHS=dome` and `make compare ARR=first` on the release's start
+database and baseline. Its tool run kept round 6 (worst spread per round
+8.60, 8.84, 8.60, 10.67, 7.62, 8.60, 7.61 and 28.11 ps), so the trunk differs
+from the release's. Growth in ps:
 
 | clock | mode | corner | release | run A | run B |
 |---|---|---|---|---|---|
@@ -190,9 +190,9 @@ clk_spm  func  slow       3      +2.22  u_spm_0/clk_core       +2.62  u_spm_2/cl
 
 The routed trunk carries 2.89 fF more than the kept round's extraction
 (247.63 to 250.53 fF), 0.12 fF of it as coupling to signal nets, against
-5.53 fF in the release and 5.64 fF in run A. What is left is mostly signal wiring
-crossing the trunk in the channels and M5 under M7 inside the 2 um band, for
-example 0.51 fF on `dome_net_5`.
+5.53 fF in the release and 5.64 fF in run A. What is left is mostly signal
+wiring crossing the trunk in the channels and M5 under M7 inside the 2 um
+band, for example 0.51 fF on `dome_net_5`.
 
 | bar | baseline | release | run B |
 |---|---|---|---|
@@ -205,9 +205,23 @@ example 0.51 fF on `dome_net_5`.
 | setup WNS flat, slow / fast (ps) | +160.1 / +565.2 | +198.5 / +569.8 | +196.5 / +572.7 |
 | hold WNS flat, slow / fast (ps) | +90.4 / +39.6 | +86.2 / +36.4 | +85.1 / +35.6 |
 | routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
+| KLayout deck, wiring rules, markers | 347,524 | 347,885 | 348,563 |
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% |
 | netlist equal to the start netlist | proved | proved | proved |
 | tool run time | | 765 s, 8 rounds | 596 s, 8 rounds |
+
+The KLayout deck (`make drc ARR=first`, wiring rules, as in the release)
+counts 348,563 markers on the dome top against the baseline's 347,524 and the
+release's 347,885. The trunk's own share is about the same (395 new markers on
+clock nets against 375), but signal wiring now carries more of the deck's M8,
+M9, V7 and V8 markers (V7.M8.AUX.2 on signal nets 983 against 775 in the
+release, V8.M8.EN.1 82 against 42, M9.W.2 72 against 26). Signal wiring
+beside the trunk moved up: on run B's top it has 235 um of M9 and 1,144 M7 to
+M8 vias against 74 um and 934 in the release, and of the signal markers on
+M8, M9, V7 and V8 that the baseline lacks, 1,033 lie within 3 um of a trunk
+wire against 456 in the release. The router's own check stays clean, so these
+are rules of the deck that the router does not follow, and the bands make
+them more frequent.
 
 Every skew bar is met now. The trunk capacitance and flat hold bars stay
 missed as in the release, by about the same amounts, and detailed routing took
@@ -216,17 +230,20 @@ sync), but with its growth unchanged that margin was not predicted.
 
 ## Not run or not checked
 
-`make dome-test` passed (0 failed). After run B only comments in
-`flow/dome/hold.tcl` and a blank line in `flow/measure/growth.tcl` changed
-(the obstruction counts on the release database are the same), but the stage
-keys differ, so `make dome` will run the stage again. CI (`make test`) and the reduced
+`make dome-test` passed (0 failed). CI (`make test`) and the reduced
 arrangement were not run, and neither were the IR-drop analysis or the
-baseline rerun. The machine's load differed between the runs, so the run
-times only show that nothing slowed by much. The growth figures rest on the
-report's latencies, which are rounded to 0.1 ps. The category split above puts
-routed shapes back as grounded context, which recovers 4.42 of the 5.53 fF,
-and the categories do not add up exactly, so it ranks the causes rather than
-measuring them. We did not try the one-layer-down band everywhere, nor closing
-the M5 gap with holes left at the partitions' pins. The SDC could disable the
-mux's select arcs in both modes for every timer that reads it, including the
-baseline's; we left the SDC alone and fixed the dome path's side only.
+baseline rerun. After run B only comments in `flow/dome/hold.tcl` and a blank
+line in `flow/measure/growth.tcl` changed (the obstruction counts on the
+release database are the same), but the stage keys differ, so `make dome`
+will run the stage again. The machine's load differed between the runs, so
+the run times only show that nothing slowed by much.
+
+The growth figures rest on the report's latencies, which are rounded to
+0.1 ps. The category split above puts routed shapes back as grounded context,
+which recovers 4.42 of the 5.53 fF, and the categories do not add up exactly,
+so it ranks the causes rather than measuring them. We did not try narrower
+bands to win back the deck markers, the one-layer-down band everywhere, or
+closing the M5 gap with holes left at the partitions' pins. The SDC could
+disable the mux's select arcs in both modes for every timer that reads it,
+including the baseline's. We left the SDC alone and fixed the dome path's
+side only.
