@@ -568,8 +568,7 @@ track on both sides:
    reserve M7 vertical 0.016 0.064 32 0 1
    reserve M8 horizontal 0.116 0.080 32 0 1
 
-The run took 19 s here (25 s on a busier machine) and stopped after the
-first round:
+The run took 39 s here on a busy machine and stopped after the second round:
 
 .. code-block:: text
 
@@ -577,43 +576,42 @@ first round:
    dome-cts: M7 from the extraction rules, 0.0125095 kohm/um, 0.0908826 fF/um (nothing below, nothing above 84.0%; nothing below, under M8 16.0%)
    dome-cts: M8 from the extraction rules, 0.00844656 kohm/um, 0.0910445 fF/um (nothing below, nothing above 55.3%; nothing below, under M9 39.1%; ...)
    dome-cts: problem written, 4 sinks
-   dome-cts: trunk extracted in 0.4 s
-   dome-cts: round 0, worst spread 3.84 ps
-   dome-cts: round 0 kept, worst spread 3.84 ps, 0 pin rows missing, 18.9 s
+   dome-cts: trunk extracted in 0.5 s
+   dome-cts: round 0, worst spread 4.98 ps
+   dome-cts: trunk extracted in 0.3 s
+   dome-cts: round 1, worst spread 2.84 ps
+   dome-cts: round 1 kept, worst spread 2.84 ps, 0 pin rows missing, 1 trunk inputs over the slew limit, 38.6 s
 
-(The tool of that run printed no count of trunk inputs over the slew limit
-and exited 0. It now adds that count to the line, here 1, and exits 4.)
-
-Its exit status was 0. The report's spread table and trunk summary were:
+Its exit status was 4. The report's spread table and trunk summary were:
 
 .. code-block:: text
 
    clock    mode   corner  pins earliest   latest  spread
-   clk_noc  func   fast       3    167.5    169.3     1.8
-   clk_noc  func   slow       3    317.8    321.0     3.2
-   clk_noc  sync   fast       4    167.0    169.3     2.3
-   clk_noc  sync   slow       4    317.1    321.0     3.8
-   clk_spm  func   fast       1    137.8    137.8     0.0
-   clk_spm  func   slow       1    262.8    262.8     0.0
+   clk_noc  func   fast       3    167.0    169.5     2.6
+   clk_noc  func   slow       3    318.5    320.0     1.5
+   clk_noc  sync   fast       4    167.0    169.5     2.6
+   clk_noc  sync   slow       4    317.1    320.0     2.8
+   clk_spm  func   fast       1    137.4    137.4     0.0
+   clk_spm  func   slow       1    261.6    261.6     0.0
 
    Trunk pins over the slew limit:
-     dome_buf_7/A func slow 60.5
-     dome_buf_7/A sync slow 60.5
+     dome_buf_7/A func slow 60.4
+     dome_buf_7/A sync slow 60.4
 
-   Trunk as drawn: wire 42.57 fF, pins 5.41 fF, 8 buffers
+   Trunk as drawn: wire 42.74 fF, pins 5.41 fF, 8 buffers
 
-   Rounds: 1, stopped: spread met, round 0 kept, worst spread 3.84 ps, pins missing: 0
+   Rounds: 2, stopped: spread met, round 1 kept, worst spread 2.84 ps, pins missing: 0, trunk buffer and mux inputs over the slew limit: 1
 
    clock          M2       M3       M7       M8 buffers      cap  latency min..max by mode and corner
-   clk_noc       6.1      5.7    197.7    208.9       7    43.44  func/slow 131.8..190.4 func/fast 76.3..102.3 sync/slow 131.8..190.4 sync/fast 76.3..103.3
+   clk_noc       5.7      5.8    200.3    208.9       7     43.6  func/slow 132.1..189.6 func/fast 76.4..101.8 sync/slow 132.1..189.6 sync/fast 76.4..103.9
    clk_spm       2.2      3.3     60.2     63.5       2    13.72  func/slow 131.6..131.6 func/fast 71.2..71.2
 
-Note that one trunk buffer input ends 0.5 ps over the 60 ps limit at the slow
-corner. This is not a row miss, but it counts towards the exit status, which
-the tool of this run did not yet do. In sync
-mode the scratchpad's ``clk_core`` is on ``clk_noc``, which then has four
-pins. The mux tree counts under both clocks in the per-clock table, so its
-buffer counts add up to one more than the eight of the summary.
+Every pin met its target, but one trunk buffer input ends 0.4 ps over the
+60 ps limit at the slow corner, so the status is 4. The dome path gives the
+tool ``-slew 52`` for this reason (``flow/dome/run``). In sync mode the
+scratchpad's ``clk_core`` is on ``clk_noc``, which then has four pins. The mux
+tree counts under both clocks in the per-clock table, so its buffer counts add
+up to one more than the eight of the summary.
 
 The change list replays on the start database:
 
@@ -629,14 +627,14 @@ after a comment had been appended to ``spm_tile_fast.lib``
 (``lib:spm_tile:fast``). In both cases ``openroad`` exited 1 and wrote no
 database.
 
-A tighter stop spread shows the miss rows and status 4. With ``-spread 1
--rounds 3`` the same inputs gave ``round 1 kept, worst spread 2.34 ps, 14 pin
-rows missing``, exit status 4 and rows such as:
+A tighter stop spread shows the miss rows. With ``-spread 1 -rounds 3`` the
+same inputs gave ``round 1 kept, worst spread 2.84 ps, 11 pin rows missing``,
+exit status 4 and rows such as:
 
 .. code-block:: text
 
-   u_router_1_1/clk             func   slow   clk_noc     317.8    318.9      -1.1   miss early by 0.6 ps after 3 rounds (round limit, round 1 kept)
-   u_spm_0/clk_net              func   slow   clk_noc     320.0    318.9       1.1   miss late by 0.6 ps after 3 rounds (round limit, round 1 kept)
+   u_router_1_1/clk             func   slow   clk_noc     318.5    319.2      -0.8   miss early by 0.3 ps after 3 rounds (round limit, round 1 kept)
+   u_spm_0/clk_net              func   slow   clk_noc     320.0    319.2       0.8   miss late by 0.3 ps after 3 rounds (round limit, round 1 kept)
 
 The engine can be rerun by hand on the problem that the tool wrote. ``check``
 printed ``graph 176 track pieces, 6498 nodes`` on stderr and exited 0, and
