@@ -234,7 +234,7 @@ The ``solve_*`` tests of ``two_clocks_mux``, ``cut_tracks``,
 engine leaves worst spreads of 6.9, 9.9, 4.4 and 12.8 ps there and exits 4.
 The tests built on these cases pass on the solutions written with exit 4. In
 CI the ``engine-unit`` step is a listed miss for ``end_to_end_sibling``, whose
-round after the correction leaves 6.7 ps in sync at SS.
+round after the correction leaves 6.4 ps at FF.
 
 Each new test was seen to fail on a bad input. The engine before shared trees
 exits 0 on ``out_of_reach`` with a 384 ps spread, gives each low sink of

@@ -8,30 +8,27 @@ puts "dome: [llength [trunk_nets]] trunk nets held"
 
 # Keep-outs around the trunk
 # The tool's loop extracts the trunk without signal wiring, so signal routing
-# is kept out of the reach that the extraction rules give coupling. Along every
-# drawn M7 and M8 wire:
+# is kept away from it where the coupling is largest. Along every drawn M7
+# and M8 wire:
 #
-#   own layer        4 M7 or 5 M8 tracks either side (OpenRCX couples M7 wires
-#                    up to 0.24 um apart and M8 wires up to 0.32 um)
+#   own layer        2 tracks either side (the keep-free track and the next),
+#                    so that the nearest signal runs on the third
 #   two layers down  4 tracks either side, M5 only outside 2 um of a
 #                    partition, whose data pins on M5 need the tracks there
-#   one layer down   4 tracks either side within 2 um of a partition edge,
-#                    where pin access wiring would otherwise rise beside it
 #
-# No partition pin lies on M6 to M8. The splice removes these obstructions
-# with the keep-free ones.
+# Wider bands on the own layer, and a band one layer down near partition
+# edges, took the growth lower on the first arrangement but cost the links
+# between routers 10 ps of setup on the reduced one (runs/growth_trace.md).
+# The splice removes these obstructions with the keep-free ones.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set margin 2000
 set grown {}
-set shrunk {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         lappend grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        lappend shrunk [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
-            [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
     }
 }
 
@@ -68,27 +65,6 @@ proc outside {boxes vertical cross_lo cross_hi lo hi} {
     return $pieces
 }
 
-# Pieces within 2 um of a partition edge, on either side of it
-proc edge_pieces {vertical cross_lo cross_hi lo hi} {
-    set inside {}
-    set at $lo
-    foreach piece [lsort -integer -index 0 [outside $::grown $vertical $cross_lo $cross_hi $lo $hi]] {
-        lassign $piece p0 p1
-        if {$p0 > $at} {
-            lappend inside [list $at $p0]
-        }
-        set at $p1
-    }
-    if {$at < $hi} {
-        lappend inside [list $at $hi]
-    }
-    set pieces {}
-    foreach piece $inside {
-        lappend pieces {*}[outside $::shrunk $vertical $cross_lo $cross_hi {*}$piece]
-    }
-    return $pieces
-}
-
 # One band of half-width half on layer, along the wire's centre line
 proc band {layer vertical centre half pieces} {
     foreach piece $pieces {
@@ -106,8 +82,8 @@ proc half_width {layer tracks} {
     return [expr {$tracks * [$layer getPitch] + [$layer getWidth] / 2}]
 }
 
-set beside {M7 4 M8 5}
-set counts {same 0 below 0 edge 0}
+set beside {M7 2 M8 2}
+set counts {same 0 below 0}
 foreach net [trunk_nets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
@@ -138,12 +114,8 @@ foreach net [trunk_nets] {
             set pieces [expr {$vertical ? [outside $grown 1 [expr {$centre - $half}] [expr {$centre + $half}] $lo $hi] : [list [list $lo $hi]]}]
             dict incr counts below [band $below $vertical $centre $half $pieces]
 
-            # one layer down, near partition edges
-            set under [$tech findLayer [expr {$vertical ? "M6" : "M7"}]]
-            set half [half_width $under 4]
-            dict incr counts edge [band $under $vertical $centre $half [edge_pieces $vertical [expr {$centre - $half}] [expr {$centre + $half}] $lo $hi]]
         }
     }
 }
-puts "dome: trunk wires kept clear on their own layer in [dict get $counts same] pieces, two layers down in [dict get $counts below], one layer down near partitions in [dict get $counts edge]"
+puts "dome: trunk wires kept clear on their own layer in [dict get $counts same] pieces and two layers down in [dict get $counts below]"
 write_db $::env(DOME_OUT)
