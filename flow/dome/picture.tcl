@@ -23,4 +23,9 @@ foreach net [$block getNets] {
     }
 }
 
-save_image -width 900 $::env(DOME_PICTURE)
+# The offscreen platform gives the view no size, so the die is named as the
+# area to draw.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 900 $::env(DOME_PICTURE)

@@ -247,3 +247,31 @@ closing the M5 gap with holes left at the partitions' pins. The SDC could
 disable the mux's select arcs in both modes for every timer that reads it,
 including the baseline's. We left the SDC alone and fixed the dome path's
 side only.
+
+## Narrower bands
+
+CI on a clean clone with the keep-out above showed the reduced chip's flat
+setup 8.7 ps under its baseline's (+376.57 against +385.25 ps at slow,
+`u_router_0_1` to `u_router_1_1`). The link `r_0_1_e_tx_valid` kept its
+route, but its M5 jog moved next to `enable` and `r_0_1_e_tx_flit[6]`, and
+its load rose from 2.70 to 5.91 fF. We ran the reduced dome path with the
+bands changed one at a time:
+
+| own-layer band (M7 / M8 tracks) | one layer down at partition edges | setup flat, slow / fast (ps) | hold flat, slow / fast (ps) |
+|---|---|---|---|
+| baseline | | +385.25 / +710.76 | +111.59 / +48.47 |
+| none (release) | no | +386.98 / +711.45 | +116.36 / +56.93 |
+| 4 / 5 | yes | +376.57 / +706.39 | +119.84 / +59.45 |
+| 4 / 5 | no | +381.84 / +708.96 | +117.76 / +57.58 |
+| 3 / 3 | yes | +376.67 / +706.43 | +119.79 / +59.39 |
+| 2 / 2 | yes | +376.57 / +706.39 | +117.73 / +57.59 |
+| 2 / 2 | no | +387.11 / +711.49 | +118.81 / +59.96 |
+
+The growth on the reduced chip stayed under 0.3 ps in every case, and its
+skew between 3.4 and 3.9 ps. The band one layer down at partition edges cost
+the links most of the setup, and the wider own-layer band the rest. The dome
+path keeps two tracks either side on the trunk's own layer and the band two
+layers down, and drops the one at partition edges. On the first arrangement
+that gave a growth of 2.71 ps at worst (1.03 ps with the wider bands, same
+tool result) and met every skew bar, 7.42 ps at worst
+(`dome_first_final.md`).
