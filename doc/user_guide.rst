@@ -1003,6 +1003,12 @@ corner script with every ``read_liberty`` recorded on the way, runs the
 ``-rc`` script, reads the mode's SDC, estimates the parasitics of every net
 from placement and then reads the round's extracted SPEF over them, so that
 only the trunk nets take OpenRCX's figures. It writes a line per fact.
+Before timing, it disables every arc into a trunk driver from an input whose
+net is not a trunk net. That is the clock mux's select pins, whose long nets
+OpenSTA 26Q2 would otherwise let set the clock slew behind the mux although
+case analysis holds them (``runs/growth_trace.md``). The dome path puts a
+buffer beside each select pin before its repair, so that the routed chip's
+timer sees a steep select slew as well.
 Running each mode and corner alone keeps the case analysis and the corner's
 Liberty exactly as the measurement scripts have them, and the passes run
 side by side. The engine's own SPEF serves only the engine, between timer

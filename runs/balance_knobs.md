@@ -55,7 +55,10 @@ tool kept round 1 (worst spread per round 17.34, 7.01, 7.15, 8.13, 10.12,
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% |
 
 Skew is met in every clock, mode and corner, with 0.34 ps to spare in sync
-mode at fast. The tool predicted 7.0 ps there, and the routed spread grew by
+mode at fast. In round 0 the engine's own timing was 4.4 to 23.2 ps slower
+than the timer's at the 12 pins in sync mode (14.2 to 23.2 ps at fast), which
+is why round 0 timed at 17.3 ps where the engine predicted 7.5 ps. The
+correction file of round 1 removes that offset pin by pin. The tool predicted 7.0 ps there, and the routed spread grew by
 2.9 ps:
 
 ```text

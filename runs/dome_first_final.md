@@ -43,6 +43,7 @@ baseline is the noise line, and its figures are identical to the baseline's.
 | setup WNS flat, slow / fast | +160.1 / +565.2 ps | +200.2 / +568.8 ps | yes |
 | hold WNS flat, slow / fast | +90.4 / +39.6 ps | +86.0 / +35.3 ps | no (no violation) |
 | routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | yes |
+| KLayout deck, wiring rules, markers | 347,524 | 347,976 (386 new on the trunk) | no |
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | yes |
 | netlist equal to the start netlist | proved | proved (two select buffers included) | yes |
 | tool run time | | 608 s, 8 rounds | yes (aim 20 min) |
@@ -89,7 +90,9 @@ but that keep-out cost the reduced chip's router links 10 ps of setup
 
 ## Not run or not checked
 
-- The deck's DRC on this top is in `drc_trunk.md` where it was run; the
-  release's IR drop was not run again.
+- The kit's deck (`make drc`, wiring rules) gives the dome top 347,976
+  markers against the baseline's 347,524, 386 of them new on trunk nets, in
+  the classes that `drc_trunk.md` traces to the deck's own rule code. The
+  IR drop of release 1.0 was not run again.
 - The second arrangement, the re-hardened router and the incremental mode.
 - No clean-checkout release run was made of this commit.
