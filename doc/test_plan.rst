@@ -159,6 +159,9 @@ test                        what it shows                                       
 ``solution_format``         only the documented records, summary with its keywords      format           passing
 ``reject_short_records``    each record kind of ``small_good`` with its last field      bad input        passing
                             cut off is refused (exit 2)
+``reject_bad_model_tables`` ``small_good`` with a partition model whose time unit is    bad input        passing
+                            0 ps, and with one whose insertion table has an empty
+                            index: exit 2, a message, nothing written
 =========================== =========================================================== ================ ===========
 
 The ``solve_*`` tests, ``shared_delay_stages`` and ``r5_sibling_correction``

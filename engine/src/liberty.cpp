@@ -279,6 +279,11 @@ Table makeTable(const Group& group, const std::map<std::string, Template>& templ
         if (!shape.variable2.empty() && !isSlewVariable(shape.variable2) &&
             !isLoadVariable(shape.variable2))
             throw InputError(where + ": unsupported table variable " + shape.variable2);
+        if (first.empty() || (!shape.variable2.empty() && second.empty()))
+            throw InputError(where + ": table with an empty index");
+        for (auto* axis : {&first, &second})
+            for (size_t i = 1; i < axis->size(); ++i)
+                if (!((*axis)[i] > (*axis)[i - 1])) throw InputError(where + ": table index not increasing");
         swapped = isLoadVariable(shape.variable1);
         size_t expected = std::max<size_t>(first.size(), 1) * std::max<size_t>(second.size(), 1);
         if (values.size() != expected) throw InputError(where + ": table size does not match its index");
@@ -313,6 +318,7 @@ double unitScale(const std::string& text, bool time, const std::string& where) {
     while (split < lower.size() && (std::isdigit(static_cast<unsigned char>(lower[split])) || lower[split] == '.'))
         ++split;
     double factor = split ? std::atof(lower.substr(0, split).c_str()) : 1.0;
+    if (!(factor > 0)) throw InputError(where + ": unit " + text + " is not positive");
     std::string unit = lower.substr(split);
     if (time) {
         if (unit == "ps") return factor;
@@ -387,6 +393,7 @@ Library Library::read(const std::string& path, const std::set<std::string>& want
     if (auto* cap = root.attribute("capacitive_load_unit")) {
         if (cap->size() != 2) throw InputError(path + ": bad capacitive_load_unit");
         units.cap = std::atof((*cap)[0].c_str()) * unitScale((*cap)[1], false, path);
+        if (!(units.cap > 0)) throw InputError(path + ": capacitive_load_unit is not positive");
     } else {
         units.cap = 1000;  // Liberty default is 1 pF
     }

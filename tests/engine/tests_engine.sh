@@ -253,6 +253,35 @@ test_reject_short_records() {
     [[ -z $why ]]
 }
 
+# A partition model whose time unit is zero, or whose insertion table has an
+# empty index, is bad input and must stop the engine before it writes
+
+add_test engine reject_bad_model_tables
+test_reject_bad_model_tables() {
+    local dir=$scratch/reject_bad_model_tables model kind bad=""
+    mkdir -p "$dir"
+    render small_good "$dir/base.txt" || return 1
+    model=$(awk '$1 == "model" && $3 == "slow" { print $4; exit }' "$dir/base.txt")
+    [[ -f $model ]] || { note "no slow model in small_good"; return 1; }
+    sed 's/time_unit : "1ps"/time_unit : "0ps"/' "$model" >"$dir/zero_unit.lib"
+    awk '/index_1/ && ++seen == 2 { sub(/index_1 *\(.*\)/, "index_1 (\"\")") } { print }' "$model" >"$dir/empty_index.lib"
+    for kind in zero_unit empty_index; do
+        if cmp -s "$model" "$dir/$kind.lib"; then
+            note "$kind: the model was not changed"
+            continue
+        fi
+        awk -v model="$model" -v lib="$dir/$kind.lib" '$1 == "model" && $4 == model { $4 = lib } { print }' \
+            "$dir/base.txt" >"$dir/$kind.txt"
+        rm -f "$dir/$kind.solution"
+        engine_run "$dir" solve --problem "$dir/$kind.txt" --out "$dir/$kind.solution" || return 1
+        if [[ $status -ne 2 || -e $dir/$kind.solution ]] || ! grep -q '^dome-engine: error:' "$dir/stderr"; then
+            bad+=" $kind(exit $status)"
+        fi
+    done
+    [[ -z $bad ]] || note "bad models accepted:$bad"
+    [[ -z $why ]]
+}
+
 # Shared trees and missed targets
 
 # solve_missable CASE DIR [ARGS]: solves with a log; exit 0 or 4 must leave a
