@@ -236,6 +236,17 @@ test_solution_format() {
 }
 
 # Every record kind of small_good with its last field cut off must be refused
+# refused_problem DIR KIND: solves DIR/KIND.txt, which must stop with exit 2,
+# an error line and no solution; adds KIND to $bad otherwise
+refused_problem() {
+    local dir=$1 kind=$2
+    rm -f "$dir/$kind.solution"
+    engine_run "$dir" solve --problem "$dir/$kind.txt" --out "$dir/$kind.solution" || return 1
+    if [[ $status -ne 2 || -e $dir/$kind.solution ]] || ! grep -q '^dome-engine: error:' "$dir/stderr"; then
+        bad+=" $kind(exit $status)"
+    fi
+}
+
 add_test engine reject_short_records
 test_reject_short_records() {
     local dir=$scratch/reject_short_records kind bad=""
@@ -243,11 +254,7 @@ test_reject_short_records() {
     render small_good "$dir/base.txt" || return 1
     for kind in design die site free layer via track blockage corner liberty model buffer bufpin limit clock port net load mode sink reach; do
         awk -v kind="$kind" '$1 == kind && !done { $NF = ""; sub(/ +$/, ""); done = 1 } { print }' "$dir/base.txt" >"$dir/$kind.txt"
-        rm -f "$dir/$kind.solution"
-        engine_run "$dir" solve --problem "$dir/$kind.txt" --out "$dir/$kind.solution" || return 1
-        if [[ $status -ne 2 || -e $dir/$kind.solution ]] || ! grep -q '^dome-engine: error:' "$dir/stderr"; then
-            bad+=" $kind(exit $status)"
-        fi
+        refused_problem "$dir" "$kind" || return 1
     done
     [[ -z $bad ]] || note "short records accepted:$bad"
     [[ -z $why ]]
@@ -272,11 +279,7 @@ test_reject_bad_model_tables() {
         fi
         awk -v model="$model" -v lib="$dir/$kind.lib" '$1 == "model" && $4 == model { $4 = lib } { print }' \
             "$dir/base.txt" >"$dir/$kind.txt"
-        rm -f "$dir/$kind.solution"
-        engine_run "$dir" solve --problem "$dir/$kind.txt" --out "$dir/$kind.solution" || return 1
-        if [[ $status -ne 2 || -e $dir/$kind.solution ]] || ! grep -q '^dome-engine: error:' "$dir/stderr"; then
-            bad+=" $kind(exit $status)"
-        fi
+        refused_problem "$dir" "$kind" || return 1
     done
     [[ -z $bad ]] || note "bad models accepted:$bad"
     [[ -z $why ]]
