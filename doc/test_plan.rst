@@ -161,7 +161,8 @@ test                        what it shows                                       
                             cut off is refused (exit 2)
 ``reject_bad_model_tables`` ``small_good`` with a partition model whose time unit is    bad input        passing
                             0 ps, and with one whose insertion table has an empty
-                            index: exit 2, a message, nothing written
+                            index or no index list: exit 2, a message, nothing
+                            written
 =========================== =========================================================== ================ ===========
 
 The ``solve_*`` tests, ``shared_delay_stages`` and ``r5_sibling_correction``
@@ -512,9 +513,6 @@ Open items
   mux inputs, so ``trunk_input_slew`` can judge only the sinks. The checker
   reads ``inslew`` records (pin, mode, corner, ps) for them, which we propose
   for the format.
-* Two bad partition models are not refused. A table with an empty
-  ``index_1 ()`` crashes the engine (signal 11), and ``time_unit : "0ps"``
-  gives exit 0 with ``nan`` predicted latencies. No test covers either yet.
 * ``frontend_missed_target`` runs in the ``frontend`` suite of the runner and
   not in ``frontend/tests/run``, because only the runner keeps a list of known
   misses.

@@ -229,6 +229,12 @@ std::vector<double> numbers(const std::string& list, const std::string& where) {
     return values;
 }
 
+// An index attribute holds one quoted list of numbers.
+std::vector<double> indexValues(const std::vector<std::string>& attribute, const std::string& where) {
+    if (attribute.size() != 1) throw InputError(where + ": table index without one list of numbers");
+    return numbers(attribute.front(), where);
+}
+
 struct Template {
     std::string variable1, variable2;
     std::vector<double> index1, index2;
@@ -257,8 +263,8 @@ Table makeTable(const Group& group, const std::map<std::string, Template>& templ
         if (found == templates.end()) throw InputError(where + ": unknown table template " + name);
         shape = found->second;
     }
-    if (auto* index = group.attribute("index_1")) shape.index1 = numbers(index->front(), where);
-    if (auto* index = group.attribute("index_2")) shape.index2 = numbers(index->front(), where);
+    if (auto* index = group.attribute("index_1")) shape.index1 = indexValues(*index, where);
+    if (auto* index = group.attribute("index_2")) shape.index2 = indexValues(*index, where);
 
     std::vector<double> values;
     if (auto* rows = group.attribute("values"))
@@ -404,8 +410,8 @@ Library Library::read(const std::string& path, const std::set<std::string>& want
         Template shape;
         shape.variable1 = group.value("variable_1");
         shape.variable2 = group.value("variable_2");
-        if (auto* index = group.attribute("index_1")) shape.index1 = numbers(index->front(), path);
-        if (auto* index = group.attribute("index_2")) shape.index2 = numbers(index->front(), path);
+        if (auto* index = group.attribute("index_1")) shape.index1 = indexValues(*index, path);
+        if (auto* index = group.attribute("index_2")) shape.index2 = indexValues(*index, path);
         templates[group.args.front()] = shape;
     }
 

@@ -261,7 +261,8 @@ test_reject_short_records() {
 }
 
 # A partition model whose time unit is zero, or whose insertion table has an
-# empty index, is bad input and must stop the engine before it writes
+# empty index or no index list at all, is bad input and must stop the engine
+# before it writes
 
 add_test engine reject_bad_model_tables
 test_reject_bad_model_tables() {
@@ -272,7 +273,8 @@ test_reject_bad_model_tables() {
     [[ -f $model ]] || { note "no slow model in small_good"; return 1; }
     sed 's/time_unit : "1ps"/time_unit : "0ps"/' "$model" >"$dir/zero_unit.lib"
     awk '/index_1/ && ++seen == 2 { sub(/index_1 *\(.*\)/, "index_1 (\"\")") } { print }' "$model" >"$dir/empty_index.lib"
-    for kind in zero_unit empty_index; do
+    awk '/index_1/ && ++seen == 2 { sub(/index_1 *\(.*\)/, "index_1 ()") } { print }' "$model" >"$dir/no_index_list.lib"
+    for kind in zero_unit empty_index no_index_list; do
         if cmp -s "$model" "$dir/$kind.lib"; then
             note "$kind: the model was not changed"
             continue
