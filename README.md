@@ -68,7 +68,11 @@ since then, and the figures below are not from a release run. The first
 arrangement's come from commit `2f703b0`: the dome path, its measurement and
 the comparison were run in a working copy on the release's start database,
 partition views and frozen baseline, whose stage keys the later commits left
-unchanged (`runs/dome_first_final.md`). The reduced arrangement's come from
+unchanged (`runs/dome_first_final.md`). `make chip ARR=first` in a clean clone
+of commit `0bb8ffb`, with a copy of the release's build folder, kept every
+earlier stage by its key, ran the dome path and the measurements again, and
+gave the same routed database byte for byte and the same comparison. The
+reduced arrangement's come from
 CI on a clean clone of the same commit (`.ci/run`, 24 steps passed, three of
 them listed misses). Skew is the spread of propagated rising latency plus
 partition insertion, no derate, over every partition clock pin of a clock.

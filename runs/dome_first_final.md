@@ -7,7 +7,12 @@ working copy with `make dome ARR=first`, `make measure ARR=first PATHS=dome`
 and `make compare ARR=first RERUNS=...baseline_rerun/measure/figures.json`,
 on the start database, views and frozen baseline of release 1.0
 (`release_1.0.md`), whose stage keys the commits since then left unchanged.
-It is not a release run from a clean checkout. The picture
+It is not a release run from a clean checkout. `make chip ARR=first` in a
+clean clone of commit `0bb8ffb` (only documents and the picture script
+changed since `2f703b0`), with a copy of the release's build folder, kept the
+partitions, views, start database and both baselines by their stage keys, ran
+the dome path and the measurements again, and gave a `route.odb` identical
+byte for byte, the same growth table and the same `compare.md`. The picture
 (`dome_first_final.png`) shows the placement with the trunk's wiring.
 
 | dome-path step | s |
@@ -95,4 +100,4 @@ but that keep-out cost the reduced chip's router links 10 ps of setup
   the classes that `drc_trunk.md` traces to the deck's own rule code. The
   IR drop of release 1.0 was not run again.
 - The second arrangement, the re-hardened router and the incremental mode.
-- No clean-checkout release run was made of this commit.
+- No release run from an empty build folder was made of this commit.
