@@ -94,9 +94,8 @@ where the clock enters it:
 Every planned slew at a trunk input, which is a sink pin, a trunk buffer input
 or a mux input, must be at most 54 ps at every corner. That leaves 6 ps of the
 60 ps limit for extraction and routing. The ``predict`` records give the slew
-at the sinks, but the solution format has no record for the buffer and mux
-inputs. The check reads them from ``inslew`` records (pin, mode, corner, ps),
-which we propose for the format, and fails while a solution has none.
+at the sinks, and the ``inslew`` records (pin, mode, corner, ps) give it at
+the buffer and mux inputs. The check fails on a solution that has none.
 
 Engine tests
 ============
@@ -230,8 +229,10 @@ two sides of one merge apart. Before that, the spread on ``low_group`` was
 5.9 ps at SS and 5.0 ps at FF, and two sides had taken routes over the same
 track, which left a buffer (``dome_buf_12``) whose output net had no load.
 ``trunk_input_slew`` is a
-listed miss because the format has no record for the buffer and mux inputs.
-The sinks' planned slews on every case are at most 53.9 ps.
+listed miss. The sinks' planned slews on every case are at most 53.9 ps, but
+five trunk buffer inputs are planned over 54 ps: three on ``mixed_sizes`` (up
+to 61.8 ps at SS), one on ``shared_driver_a`` (56.3 ps) and one on
+``low_group`` (54.1 ps). Which step of the engine raises them was not traced.
 
 The ``solve_*`` tests of ``two_clocks_mux``, ``cut_tracks``,
 ``shared_driver_c`` and ``crowded_grid`` are listed as well, because the
@@ -509,10 +510,6 @@ Open items
 * ``sdc-check`` does not judge the values of the constraints (the 60 ps
   clock-path transition limit, loads and driving cells), so a fault there
   would be missed.
-* The solution format has no record of the planned slew at trunk buffer and
-  mux inputs, so ``trunk_input_slew`` can judge only the sinks. The checker
-  reads ``inslew`` records (pin, mode, corner, ps) for them, which we propose
-  for the format.
 * ``frontend_missed_target`` runs in the ``frontend`` suite of the runner and
   not in ``frontend/tests/run``, because only the runner keeps a list of known
   misses.

@@ -802,7 +802,9 @@ Solution file
 -------------
 
 Written by the engine, read by the front end. The lines below are from the
-worked example's round 0.
+worked example's round 0, whose engine wrote no ``inslew`` records yet. The
+present engine writes one for every trunk buffer and mux input, mode and
+corner.
 
 .. code-block:: text
 
@@ -831,6 +833,8 @@ net          trunk net: name, driver (``port``, ``inst/pin``); an existing net
 load         net, ``inst/pin`` it drives
 wire         net, layer, centreline x0 y0 x1 y1; one straight segment
 via          net, via definition, x, y
+inslew       ``inst/pin`` of a trunk buffer or mux input, mode, corner, planned
+             slew at the pin (ps)
 predict      sink, mode, corner, predicted latency with insertion, slew at pin
 anchor       sink, mode, corner, the engine's model latency of the previous
              round, the timer's latency of it, the gain (rounds 1 and later)

@@ -87,6 +87,9 @@ Evaluation evaluate(const Engine& engine, const Trunk& trunk) {
                 result.capViolation = result.capViolation || timing.capViolation;
                 for (double slew : timing.maxSlew) result.worstSlew = std::max(result.worstSlew, slew);
                 for (size_t i = 0; i < tree.nodes.size(); ++i) {
+                    if (!tree.nodes[i].buffer.empty() || tree.nodes[i].mux >= 0)
+                        result.inputSlews[{static_cast<int>(t), static_cast<int>(i), mode, static_cast<int>(k)}] =
+                            std::max(timing.riseSlew[i], timing.fallSlew[i]);
                     int sink = tree.nodes[i].sink;
                     if (sink < 0) continue;
                     const Insertion& insertion = engine.models.insertion[k][sink];
@@ -515,6 +518,13 @@ void writeSolution(std::ostream& out, const Engine& engine, const Trunk& trunk, 
                 << fixed(wire.x1, 3) << " " << fixed(wire.y1, 3) << "\n";
         for (auto& via : net.vias)
             out << "via " << net.name << " " << via.name << " " << fixed(via.x, 3) << " " << fixed(via.y, 3) << "\n";
+    }
+    for (auto& entry : evaluation.inputSlews) {
+        auto [t, i, mode, k] = entry.first;
+        const TreeNode& n = trunk.trees[t].nodes[i];
+        std::string pin = n.buffer.empty() ? problem.muxes[n.mux].instance + "/" + n.pin
+                                           : naming.bufferName[t][i] + "/" + problem.buffer(n.buffer)->input;
+        out << "inslew " << pin << " " << mode << " " << problem.corners[k] << " " << fixed(entry.second, 2) << "\n";
     }
     for (auto& reach : problem.reaches) {
         int sink = static_cast<int>(problem.sink(reach.sink) - problem.sinks.data());

@@ -21,8 +21,12 @@ using Predictions = std::map<std::tuple<int, std::string, int>, Prediction>;
 // Which input each mux passes in a mode, from the reach records.
 std::map<int, std::string> muxSelection(const Problem& problem, const std::string& mode);
 
+// Planned slew at a trunk buffer or mux input: tree, tree node, mode, corner
+using InputSlews = std::map<std::tuple<int, int, std::string, int>, double>;
+
 struct Evaluation {
     Predictions predictions;
+    InputSlews inputSlews;
     double wireCap = 0, pinCap = 0;
     int buffers = 0;
     bool slewViolation = false, capViolation = false;
