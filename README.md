@@ -178,8 +178,11 @@ Missed bars and failing checks:
    internal-error exit (`tests/ci_known_misses.txt`).
 6. Engine tests listed as misses (`tests/known_misses.txt`): four `solve_*`
    tests whose cases leave a spread over the 4 ps stop (6.9 to 12.8 ps), so
-   the engine exits 4, and `trunk_input_slew` (the solution has no record of
-   planned slew at buffer and mux inputs).
+   the engine exits 4, and `trunk_input_slew`, because the engine plans five
+   trunk buffer inputs over 54 ps on three of its small test cases (up to
+   61.8 ps on `mixed_sizes`); on the first arrangement every planned input is
+   within the 46.8 ps that the dome path's limit gives. Which step raises them
+   was not traced.
 
 Parts not built:
 
