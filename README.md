@@ -75,8 +75,8 @@ gave the same routed database byte for byte and the same comparison. The
 reduced arrangement's come from
 CI on a clean clone of the same commit (`.ci/run`, 24 steps passed, three of
 them listed misses), and CI on a clean clone of `9cff66b` gave the same
-figures in 917 s, with five of the six planted faults that can be caught
-caught and F4 equivalent. Skew is the spread of propagated rising latency plus
+figures in 917 s. Six of the eight planted faults were caught, F4 is
+equivalent and F15 is a listed miss. Skew is the spread of propagated rising latency plus
 partition insertion, no derate, over every partition clock pin of a clock.
 Setup and hold are partition to partition through the top, timed flat with
 each partition's netlist and SPEF, 5% derate and common-path pessimism
