@@ -72,11 +72,12 @@ unchanged (`runs/dome_first_final.md`). `make chip ARR=first` in a clean clone
 of commit `0bb8ffb`, with a copy of the release's build folder, kept every
 earlier stage by its key, ran the dome path and the measurements again, and
 gave the same routed database byte for byte and the same comparison. The
-reduced arrangement's come from
-CI on a clean clone of the same commit (`.ci/run`, 24 steps passed, three of
-them listed misses), and CI on a clean clone of `9cff66b` gave the same
-figures in 917 s. Six of the eight planted faults were caught, F4 is
-equivalent and F15 is a listed miss. Skew is the spread of propagated rising latency plus
+commits after it added input checks and the `inslew` records to the engine,
+which on the first arrangement's problem file draws the same trunk. The
+reduced arrangement's figures come from CI on a clean clone of `2f703b0`
+(`.ci/run`, 24 steps passed, three of them listed misses), and CI on a clean
+clone of `9cff66b` gave the same figures in 917 s. Six of the eight planted
+faults were caught, F4 is equivalent and F15 is a listed miss. Skew is the spread of propagated rising latency plus
 partition insertion, no derate, over every partition clock pin of a clock.
 Setup and hold are partition to partition through the top, timed flat with
 each partition's netlist and SPEF, 5% derate and common-path pessimism
