@@ -130,7 +130,7 @@ test                        what it shows                                       
                             than six others. Exit 0 and legal, every delay stage on a
                             low sink's path serves all three (or the log names the
                             private branch), at most 20 trunk buffers
-``trunk_input_slew``        every case that solves: planned slew at every sink, trunk   R4, R19          passing
+``trunk_input_slew``        every case that solves: planned slew at every sink, trunk   R4, R19          listed miss
                             buffer and mux input at most 54 ps
 ``clock_summary_records``   every case that solves: the ``trunk`` records agree with    R12, R19         passing
                             the drawn trunk
@@ -228,19 +228,15 @@ new routes together with a resized repeater and keeps the routes offered to
 two sides of one merge apart. Before that, the spread on ``low_group`` was
 5.9 ps at SS and 5.0 ps at FF, and two sides had taken routes over the same
 track, which left a buffer (``dome_buf_12``) whose output net had no load.
-``trunk_input_slew`` passes since the balance times the pair of settings it
-takes at a merge on the whole tree. Each setting was timed with the other
-sides as they were, and the sides share the net above the merge point, so on
-``shared_driver_a`` a detour on one side and a resized repeater on the other
-planned 56.3 ps at ``dome_buf_3/A`` although each kept 54 ps alone. A pair
-that breaks the slew now gives up the setting of one side in turn until it is
-legal. Before that, five trunk buffer inputs were planned over 54 ps: three on
-``mixed_sizes`` (up to 61.8 ps at SS), one on ``shared_driver_a`` and one on
-``low_group`` (54.1 ps).
+``trunk_input_slew`` is a
+listed miss. The sinks' planned slews on every case are at most 53.9 ps, but
+five trunk buffer inputs are planned over 54 ps: three on ``mixed_sizes`` (up
+to 61.8 ps at SS), one on ``shared_driver_a`` (56.3 ps) and one on
+``low_group`` (54.1 ps). Which step of the engine raises them was not traced.
 
 The ``solve_*`` tests of ``two_clocks_mux``, ``cut_tracks``,
 ``shared_driver_c`` and ``crowded_grid`` are listed as well, because the
-engine leaves worst spreads of 6.9, 9.9, 4.4 and 15.4 ps there and exits 4.
+engine leaves worst spreads of 6.9, 9.9, 4.4 and 12.8 ps there and exits 4.
 The tests built on these cases pass on the solutions written with exit 4. In
 CI the ``engine-unit`` step is a listed miss for ``end_to_end_sibling``, whose
 round after the correction leaves 6.4 ps at FF.

@@ -601,94 +601,33 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
     // every other side is balanced against it.
     std::vector<int> chosen(sides.size(), -1);
     std::vector<MergeChoice> choices;
-    // Each knob was timed with the other sides as they are, and the sides
-    // share the net above the merge point, so a pair can break the slew that
-    // each keeps alone. Such a pair is checked on the whole tree, and the
-    // knob of one side is given up in turn until a legal pair is found.
-    auto combined = [&](const std::vector<int>& pick) {
-        Tree trial = tree;
-        for (size_t s = 0; s < sides.size(); ++s) {
-            const Setting& setting = sides[s].settings[pick[s]];
-            trial = applySetting(trial, graph, mergeNode, sides[s].lower, setting.upper, setting.lower, setting.path,
-                                 setting.stages, setting.placements, setting.cells);
-            if (setting.resized >= 0) {
-                TreeNode& n = trial.nodes[indexOf(trial, setting.resized)];
-                n.buffer = setting.resizedCell;
-                n.placement = setting.resizedPlacement;
-            }
-        }
-        return trial;
-    };
-    auto isPresent = [&](const Side& side, int k) {
-        const Knob& knob = side.merge.knobs[k];
-        return knob.stages == 0 && std::fabs(knob.detour) < 1e-9 && std::fabs(knob.cap) < 1e-9 &&
-               side.settings[k].resized < 0;
-    };
     if (sides.size() == 2) {
-        std::vector<std::vector<char>> dropped = {std::vector<char>(sides[0].settings.size(), 0),
-                                                  std::vector<char>(sides[1].settings.size(), 0)};
-        for (int round = 0;; ++round) {
-            // Stages go on one side only, so that two siblings never both
-            // grow a chain that the merges above must then make up for.
-            auto usable = [&](size_t s, bool plain, std::vector<int>& index) {
-                MergeSide merge = sides[s].merge;
-                merge.knobs.clear();
-                for (size_t k = 0; k < sides[s].settings.size(); ++k)
-                    if (!dropped[s][k] && (!plain || sides[s].settings[k].stages.empty())) {
-                        merge.knobs.push_back(sides[s].merge.knobs[k]);
-                        index.push_back(static_cast<int>(k));
-                    }
-                return merge;
-            };
-            std::vector<int> allA, allB, plainA, plainB;
-            MergeSide anyA = usable(0, false, allA), anyB = usable(1, false, allB);
-            MergeSide onlyA = usable(0, true, plainA), onlyB = usable(1, true, plainB);
-            MergeChoice first = balanceMerge(anyA, onlyB, kMergeTolerance, kDelayWeight);
-            MergeChoice second = balanceMerge(onlyA, anyB, kMergeTolerance, kDelayWeight);
-            if (first.knobA >= 0) first.knobA = allA[first.knobA];
-            if (first.knobB >= 0) first.knobB = plainB[first.knobB];
-            if (second.knobA >= 0) second.knobA = plainA[second.knobA];
-            if (second.knobB >= 0) second.knobB = allB[second.knobB];
-            bool takeSecond = second.met != first.met ? second.met
-                              : second.met           ? second.cap + 1e-9 < first.cap
-                                                     : worstResidual(second) < worstResidual(first);
-            MergeChoice choice = takeSecond ? second : first;
-            if (choice.knobA < 0 || choice.knobB < 0) {
-                choice = balanceMerge(anyA, anyB, kMergeTolerance, kDelayWeight);
-                if (choice.knobA >= 0) choice.knobA = allA[choice.knobA];
-                if (choice.knobB >= 0) choice.knobB = allB[choice.knobB];
-            }
-            chosen[0] = choice.knobA;
-            chosen[1] = choice.knobB;
-            if (chosen[0] < 0 || chosen[1] < 0) break;
-            if (isPresent(sides[0], chosen[0]) && isPresent(sides[1], chosen[1])) {
-                choices.push_back(choice);
-                break;
-            }
-            Tree trial = combined(chosen);
-            if (legal(trial, timeTree(t, trial))) {
-                choices.push_back(choice);
-                break;
-            }
-            size_t give = round % 2 == 0 ? 1 : 0;
-            if (isPresent(sides[give], chosen[give])) give = 1 - give;
-            dropped[give][chosen[give]] = 1;
-        }
-        if (choices.empty()) {
-            // Nothing legal moves: both sides stay as they are.
-            for (size_t s = 0; s < 2; ++s) {
-                chosen[s] = -1;
-                for (size_t k = 0; k < sides[s].settings.size() && chosen[s] < 0; ++k)
-                    if (isPresent(sides[s], static_cast<int>(k))) chosen[s] = static_cast<int>(k);
-                if (chosen[s] < 0) chosen[s] = 0;
-            }
-            MergeChoice stay;
-            stay.knobA = chosen[0];
-            stay.knobB = chosen[1];
-            for (size_t k = 0; k < sides[0].merge.delay.size(); ++k)
-                stay.residual.push_back(sides[0].merge.delay[k] - sides[1].merge.delay[k]);
-            choices.push_back(stay);
-        }
+        // Stages go on one side only, so that two siblings never both grow
+        // a chain that the merges above must then make up for.
+        auto plainOnly = [&](const Side& side, std::vector<int>& index) {
+            MergeSide merge = side.merge;
+            merge.knobs.clear();
+            for (size_t k = 0; k < side.settings.size(); ++k)
+                if (side.settings[k].stages.empty()) {
+                    merge.knobs.push_back(side.merge.knobs[k]);
+                    index.push_back(static_cast<int>(k));
+                }
+            return merge;
+        };
+        std::vector<int> plainA, plainB;
+        MergeSide onlyA = plainOnly(sides[0], plainA), onlyB = plainOnly(sides[1], plainB);
+        MergeChoice first = balanceMerge(sides[0].merge, onlyB, kMergeTolerance, kDelayWeight);
+        MergeChoice second = balanceMerge(onlyA, sides[1].merge, kMergeTolerance, kDelayWeight);
+        if (first.knobB >= 0) first.knobB = plainB[first.knobB];
+        if (second.knobA >= 0) second.knobA = plainA[second.knobA];
+        bool takeSecond = second.met != first.met ? second.met
+                          : second.met           ? second.cap + 1e-9 < first.cap
+                                                 : worstResidual(second) < worstResidual(first);
+        MergeChoice choice = takeSecond ? second : first;
+        if (choice.knobA < 0 || choice.knobB < 0) choice = balanceMerge(sides[0].merge, sides[1].merge, kMergeTolerance, kDelayWeight);
+        chosen[0] = choice.knobA;
+        chosen[1] = choice.knobB;
+        choices.push_back(choice);
     } else {
         size_t latest = 0;
         for (size_t s = 1; s < sides.size(); ++s)
@@ -710,14 +649,6 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
             }
         }
         if (chosen[latest] < 0) chosen[latest] = 0;
-        Tree trial = combined(chosen);
-        if (!legal(trial, timeTree(t, trial)))
-            for (size_t s = 0; s < sides.size(); ++s)
-                for (size_t k = 0; k < sides[s].settings.size(); ++k)
-                    if (isPresent(sides[s], static_cast<int>(k))) {
-                        chosen[s] = static_cast<int>(k);
-                        break;
-                    }
     }
 
     // Apply
