@@ -232,7 +232,13 @@ track, which left a buffer (``dome_buf_12``) whose output net had no load.
 listed miss. The sinks' planned slews on every case are at most 53.9 ps, but
 five trunk buffer inputs are planned over 54 ps: three on ``mixed_sizes`` (up
 to 61.8 ps at SS), one on ``shared_driver_a`` (56.3 ps) and one on
-``low_group`` (54.1 ps). Which step of the engine raises them was not traced.
+``low_group`` (54.1 ps). The balance raises them. It times each setting at a
+merge with the other side as it is, and the two sides share the net above the
+merge point, so on ``shared_driver_a`` a detour on one side and a resized
+repeater on the other planned 56.3 ps at ``dome_buf_3/A`` although each kept
+54 ps alone. A check of the pair on the whole tree made the test pass, but
+was reverted because the tool's loop no longer settled on the first
+arrangement with it.
 
 The ``solve_*`` tests of ``two_clocks_mux``, ``cut_tracks``,
 ``shared_driver_c`` and ``crowded_grid`` are listed as well, because the

@@ -146,14 +146,28 @@ Missed bars and failing checks:
    fF at release 1.0), buffering for speed with fewer spare sites (230.7 fF
    in the engine, mux merge missed at both corners), seven variants of the
    stage-site runs (228 to 257 fF in the engine, 11 to 26 ps of spread), and
-   a new route with a resized repeater as one knob (278.7 fF, kept).
+   a new route with a resized repeater as one knob (278.7 fF, kept). The
+   tree also carries far more latency than the die needs: the mux input,
+   with about 394 ps at slow behind it, sets the target and is reached over
+   392 um of track where 216 um would do, so the tree reaches its routers
+   near 700 ps (insertion included) where about 500 ps would do, and draws
+   2,417 um of wire against about 1,260 um for a Steiner tree over the same
+   pins (`runs/trunk_latency.md`). Nine engine variants aimed at that (mux
+   tree buffered for latency, pairing by distance, low-ratio stage chains, a
+   latency term in the merge cost) drew 229 to 277 fF, but the ones under
+   240 fF left 4.8 to 13 ps of spread in the engine, and the two routed gave
+   274.2 and 278.3 fF.
 2. Flat hold slack on the first arrangement is 4.3 ps below the baseline's at
    slow and 4.4 ps at fast (no violation). The worst pairs are router to
    scratchpad links, whose capture clock a balanced trunk delivers together
    with the launch clock, while the baseline's tree clocks those scratchpads
    8 to 14 ps early. The 5% derate also takes its share of the roughly
    500 ps of latency that two partitions do not share
-   (`runs/dome_first_final.md`).
+   (`runs/dome_first_final.md`). Over three routed trunks the hold slack at
+   fast followed the trunk's latency to the routers by about 0.2 ps per ps
+   (+38.1 ps at 256.6 ps, +33.1 ps at 280.3 ps), so the baseline's figure
+   needs the trunk about 20 ps faster at fast, which only the engine
+   variants of item 1 that miss their spread reach (`runs/trunk_latency.md`).
 3. IR drop at the top misses its 2% share: 4.06% on VDD at slow and 3.65% at
    fast on both paths at release 1.0, after the top grid was reworked (10.5%
    before). Every partition copy stays within 5% with its master's drop
@@ -170,8 +184,8 @@ Missed bars and failing checks:
    baseline's clock nets cut for cut as well, and the M8 width and spacing
    rules class wires by edge length instead of width (`runs/drc_trunk.md`).
    Signal wiring beside the trunk adds a few of the same classes (M8.S.8 71
-   against 50, V8.M8.EN.1 35 against 17). The router's own check and signoff's routing check pass on both tops. The
-   deck's latch-up and two V1 rules do not finish within the hour and are
+   against 50, V8.M8.EN.1 35 against 17). The router's own check and
+   signoff's routing check pass on both tops. The deck's latch-up and two V1 rules do not finish within the hour and are
    left out, and on the tops the partitions are drawn from M4 up with a 2 um
    band of M1 to M3.
 5. The CI step `compare` is a listed miss for the capacitance bar on the
@@ -184,8 +198,11 @@ Missed bars and failing checks:
    the engine exits 4, and `trunk_input_slew`, because the engine plans five
    trunk buffer inputs over 54 ps on three of its small test cases (up to
    61.8 ps on `mixed_sizes`); on the first arrangement every planned input is
-   within the 46.8 ps that the dome path's limit gives. Which step raises them
-   was not traced.
+   within the 46.8 ps that the dome path's limit gives. The balance raises
+   them: it times each setting at a merge with the other side as it is, and
+   two settings that each keep the slew can break it together on the net
+   that the two sides share. Checking the pair on the whole tree fixed the
+   test but was reverted for its effect on the first arrangement (item 8).
 
 Parts not built:
 
@@ -200,9 +217,16 @@ Weaknesses and unchecked items:
 8. The closed loop settles near 6 ps on the first arrangement and does not
    reach its 4 ps stop, so the tool exits 4 there. In round 0 of the run in
    `runs/balance_knobs.md` the engine's own timing was 4 to 23 ps slower than
-   the timer, by different amounts per pin, which the next round corrects. The engine's balance also reacts strongly to small changes of its
+   the timer, by different amounts per pin, which the next round corrects.
+   The engine's balance also reacts strongly to small changes of its
    buffering: one that should have been neutral moved its own spread from
-   8.2 to 55.8 ps (`runs/balance_knobs.md`).
+   8.2 to 55.8 ps (`runs/balance_knobs.md`). Chains of `BUFx8` stages beside
+   the `BUFx2` ones let the loop meet its stop in round 1 (3.66 ps, 247 s),
+   but the routed skew then grew by up to 6.86 ps, to 8.56 ps, so they were
+   not kept. A check of each merge's pair of settings on the whole tree,
+   which fixes the slew planned on `shared_driver_a`, kept the loop from
+   settling there (10.67 ps routed) and was reverted
+   (`runs/trunk_latency.md`).
 9. OpenSTA 26Q2 merges the slew of the clock mux's select pins into its
    output although case analysis holds them. The tool's timer disables those
    arcs and the dome path puts a buffer beside each select pin
