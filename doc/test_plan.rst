@@ -333,7 +333,9 @@ test                                     what it shows                          
 ======================================== ================================================ ============ ===========
 ``frontend_help``                        ``-help`` lists the documented options            user guide   passing
 ``frontend_small_run``                   a full run writes the problem, change list,       end to end   passing
-                                         report with a row per pin and corner, and SPEF
+                                         report with a row per pin and corner, and SPEF,
+                                         and the SDC's 20 ps clock port transition as a
+                                         ``portslew`` record
 ``frontend_rejects_r90``                 an R90 instance is refused, naming it             bad input    passing
 ``frontend_rejects_malformed_tracks``    a reserve record with a missing field is          bad input    passing
                                          refused, naming the file and line

@@ -151,9 +151,10 @@ have the same RC at every corner. Other nets are timed on placement estimates wi
 RC. The reserved layers are timed on the extraction instead, and their RC for
 the engine comes from the extraction rules (see `Wire RC`_).
 
-The clock ports' input transition in the SDC should be 20 ps. The front end
-writes no ``portslew`` record, so the engine assumes 20 ps at every clock port
-while the timer uses the SDC's value.
+The front end writes each clock port's input transition from the SDC as a
+``portslew`` record, the largest over modes, corners and edges, so the engine
+drives each port's net as the timer does. A clock port that the timer gives no
+transition for stops the run.
 
 The test chip's own scripts are:
 
@@ -768,7 +769,7 @@ clock        clock name, period, source port
 port         port name, layer, x0 y0 x1 y1 of its pin shape
 portslew     port name, input transition at the port (ps); optional, 20 ps
              where a clock port has none, and below the slew limit; the
-             front end writes none
+             front end writes one for every clock port
 net          an existing clock net that the trunk replaces: name, driver
              (``port`` name or ``inst/pin``)
 load         net, ``inst/pin`` that the net drives

@@ -836,6 +836,10 @@ proc dome_cts::write_problem {path facts} {
                 puts $f "port [$bterm getName] [[$box getTechLayer] getName] [box_um [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
             }
         }
+        set port [dict get $info source]
+        if {[dict exists $facts port_slews $port]} {
+            puts $f "portslew $port [dict get $facts port_slews $port]"
+        }
     }
 
     set network [dict get $facts network]

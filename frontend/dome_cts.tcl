@@ -408,6 +408,24 @@ proc dome_cts::collect_facts {options tracks trace} {
         fail "the constraints define no clock"
     }
     dict set facts clocks $clocks
+
+    # Clock port transitions, the largest of every mode and corner
+    set port_slews [dict create]
+    dict for {mode by_corner} $trace {
+        dict for {corner result} $by_corner {
+            dict for {port slew} [dict get $result portslews] {
+                if {![dict exists $port_slews $port] || $slew > [dict get $port_slews $port]} {
+                    dict set port_slews $port $slew
+                }
+            }
+        }
+    }
+    dict for {clock info} $clocks {
+        if {![dict exists $port_slews [dict get $info source]]} {
+            fail "the timer gave no input transition for clock port [dict get $info source]"
+        }
+    }
+    dict set facts port_slews $port_slews
     set sources {}
     dict for {clock info} $clocks {
         lappend sources $clock [dict get $info source]

@@ -106,6 +106,20 @@ foreach clock [all_clocks] {
     set sources [lmap source [get_property $clock sources] { get_full_name $source }]
     puts $out "clock [get_name $clock] [to_ps [$clock period]] $sources"
 }
+
+# Clock port transitions
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [get_ports -quiet [get_full_name $source]]
+        if {$port ne ""} {
+            set rise [get_property $port slew_max_rise]
+            set fall [get_property $port slew_max_fall]
+            if {[string is double -strict $rise] && [string is double -strict $fall]} {
+                puts $out "portslew [get_full_name $port] [format %.3f [expr {max($rise, $fall)}]]"
+            }
+        }
+    }
+}
 foreach port [all_inputs] {
     set value [sta::pin_case_logic_value [sta::get_port_pin_error pin [get_full_name $port]]]
     if {$value eq "0" || $value eq "1"} {

@@ -192,7 +192,7 @@ proc dome_cts::run_timers {options db_path spef pins nets work} {
         set f [open $job.out]
         set lines [split [read $f] "\n"]
         close $f
-        set result [dict create liberty {} layers {} models {} buffers {} clocks {} cases {} arrivals {} slews {} missing {}]
+        set result [dict create liberty {} layers {} models {} buffers {} clocks {} portslews {} cases {} arrivals {} slews {} missing {}]
         foreach line $lines {
             if {$line eq ""} {
                 continue
@@ -204,6 +204,7 @@ proc dome_cts::run_timers {options db_path spef pins nets work} {
                 model { dict set result models [lindex $fields 0] [lrange $fields 1 end] }
                 buffer { dict lappend result buffers [lindex $fields 0] }
                 clock { dict set result clocks [lindex $fields 0] [lrange $fields 1 end] }
+                portslew { dict set result portslews [lindex $fields 0] [lindex $fields 1] }
                 case { dict set result cases [lindex $fields 0] [lindex $fields 1] }
                 arrival {
                     lassign $fields pin clock edge arrival slew

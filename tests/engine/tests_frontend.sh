@@ -92,6 +92,9 @@ test_frontend_small_run() {
                 note "report has no row for $pin at $corner"
         done
     done
+    # The SDC's 20 ps input transition at the clock port
+    [[ -f $dir/out/problem.txt ]] && ! grep -qx 'portslew clk_a 20.000' "$dir/out/problem.txt" &&
+        note "problem.txt has no portslew record of 20 ps for clk_a ($(grep '^portslew' "$dir/out/problem.txt" | head -n 1))"
     [[ $(sha256sum "$dir/start.odb" | cut -d' ' -f1) == $(cat "$dir/start.sha") ]] || note "the start database changed"
     [[ -z $why ]]
 }

@@ -72,8 +72,10 @@ unchanged (`runs/dome_first_final.md`). `make chip ARR=first` in a clean clone
 of commit `0bb8ffb`, with a copy of the release's build folder, kept every
 earlier stage by its key, ran the dome path and the measurements again, and
 gave the same routed database byte for byte and the same comparison. The
-commits after it added input checks and the `inslew` records to the engine,
-which on the first arrangement's problem file draws the same trunk. The
+commits after it added input checks and the `inslew` records to the engine
+and `portslew` records (20 ps at both clock ports) to the problem file, and
+with them the engine draws the same trunk in both kept rounds on the first
+arrangement's problem file. The
 reduced arrangement's figures come from CI on a clean clone of `2f703b0`
 (`.ci/run`, 24 steps passed, three of them listed misses), and CI on a clean
 clone of `9cff66b` gave the same figures in 917 s. Six of the eight planted
@@ -246,20 +248,18 @@ Weaknesses and unchecked items:
 13. OpenSTA ignores `set_max_transition 60 -clock_path`, so neither flow's
     repair sees the trunk limit; the measurement applies it design-wide and
     reads trunk nets only.
-14. The front end writes no `portslew` record, so the engine assumes 20 ps at
-    every clock port, which is the SDC's value on both test chips.
-15. The constraint check skips endpoints with no arrival at all: the router
+14. The constraint check skips endpoints with no arrival at all: the router
     inputs fed by scratchpad outputs that have no arc in the scratchpad model
     (`make sdc-check`).
-16. The first arrangement holds 121,131 cells as placed against about 117,000
+15. The first arrangement holds 121,131 cells as placed against about 117,000
     asked for (3.5% over), from real function; nothing was padded or cut.
     Scratchpads are placed R0 only; MX and MY are exercised on routers.
-17. Partition fast-corner hold slack is 1.7 to 5.6 ps on three of four blocks,
+16. Partition fast-corner hold slack is 1.7 to 5.6 ps on three of four blocks,
     below the 10 ps repair margin though positive, and the partitions' own
     clock spread is 21 to 28 ps on three of them (`runs/partitions.md`).
-18. The reworked top grid raised the deck's via-array markers on the top
+17. The reworked top grid raised the deck's via-array markers on the top
     (V7.M8.AUX.2 from 51,259 to 152,535 on the baseline) and the baseline's
     trunk capacitance from 234.2 to 261.4 fF; no deck device rules, LVS or
     dynamic IR drop were run.
-19. Planted fault F4 is equivalent and stays listed; F3's check is the
+18. Planted fault F4 is equivalent and stays listed; F3's check is the
     constraint check (`doc/test_plan.rst`).
