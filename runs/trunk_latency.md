@@ -12,8 +12,8 @@ from `2f703b0`.
 
 The engine at `346cd7d` was run alone on the problem file of the
 `2f703b0` dome run (round 0, no timer corrections), with a temporary log of
-every load's path from the port. The slow-corner arrival at each repeater
-and branch point is given.
+every load's path from the port. The table gives three of the paths, with
+the trunk's arrival at the load at slow.
 
 | load | path length from the port | Manhattan distance | arrival at slow |
 |---|---|---|---|
@@ -28,10 +28,11 @@ router rows (y near 195), from where the paths come back down. Behind the
 mux input there are about 394 ps at slow of mux, mux tree and `clk_core`
 insertion, against about 245 ps behind a router's drop, so the mux input
 sets the clock's target and every other load is padded to it. The network
-clock's tree carries 20 delay stages for that. Taking the mux input straight
-from the port (216 um) and the farthest router at its own distance, the
-target would lie near 500 ps at slow, where the drawn tree needs about
-700 ps (insertion included).
+clock's tree carries 20 delay stages for that. With the mux input taken
+straight from the port (216 um) and the farthest router at its own distance,
+a straight-line estimate at the delay per um of the drawn repeaters puts the
+target near 500 ps at slow, where the drawn tree needs about 700 ps
+(insertion included).
 
 The padding itself is cheap in capacitance. A delay stage of `BUFx2`
 driving the next one gives about 19 ps at slow per fF of its input pin, via
