@@ -162,6 +162,9 @@ test                        what it shows                                       
                             0 ps, and with one whose insertion table has an empty
                             index or no index list: exit 2, a message, nothing
                             written
+``internal_error_status``   ``small_good`` with 4,000 more tracks on each reserved     exit status      passing
+                            layer, run in a 1.5 GB address space: exit 1, a
+                            ``dome-engine: error: internal:`` message, nothing written
 =========================== =========================================================== ================ ===========
 
 The ``solve_*`` tests, ``shared_delay_stages`` and ``r5_sibling_correction``
@@ -414,12 +417,12 @@ F5   ``flow/partition/tracks.txt:3``       M7 reservation dropped    ``make reac
 F9   ``engine/src/balance.cpp:741``        condition negated         ``make engine-test``     caught (``unused_via_rule``, the
                                                                                               engine crashes)
 F12  ``engine/src/problem.cpp:234``        condition negated         ``make engine-test``     caught (``check_good_problems``)
-F15  ``engine/src/main.cpp:100``           internal-error exit       ``make engine-test``     missed, listed for the ``faults``
-                                           status dropped                                     step in ``tests/ci_known_misses.txt``
+F15  ``engine/src/main.cpp:100``           internal-error exit       ``make engine-test``     caught (``internal_error_status``,
+                                           status dropped                                     exit 0)
 ==== ===================================== ========================= ======================== ====================================
 
-Lines are where the runner finds the row's text in the current tree. Six
-faults are caught, F4 is equivalent and F15 is missed. The engine rows were
+Lines are where the runner finds the row's text in the current tree. Seven
+faults are caught and F4 is equivalent. The engine rows were
 last run two copies at a time (``DOME_FAULT_JOBS=2``), which took 11 minutes.
 That run had no reduced arrangement, so F3 and F5 stopped at once, and their
 results are from the last run with those stages. The rows that left the table
@@ -444,15 +447,16 @@ taken. No earlier case had two branches competing for one free track, so
 ``crowded_grid`` was added.
 
 F15 drops the ``return 1`` of the engine's handler for unexpected exceptions,
-so such an error would end with exit 0. No test catches it, because we found
-no input that reaches that handler. The readers raise every bad number,
-unreadable file and failed write as bad input (exit 2), and the remaining
-sources of a standard exception are lookups in the engine's own tables. We
-tried an empty problem, a problem that is a folder, empty and folder Liberty
-and model files, the solution, SPEF and log written into a folder that does
-not exist, non-numeric and extreme values in the problem, the Liberty files
-and the correction, and mux, mode and reach records that disagree. None gave
-exit 1, so F15 stays listed.
+so such an error ends with exit 0. The readers raise every bad number,
+unreadable file and failed write as bad input (exit 2), and none of an empty
+problem, a problem that is a folder, empty and folder Liberty and model files,
+outputs written into a missing folder, non-numeric and extreme values, and
+mux, mode and reach records that disagree reached that handler. A problem too
+large for the memory the engine is given does: ``internal_error_status`` runs
+``small_good`` with 4,000 more tracks on each reserved layer in a 1.5 GB
+address space, where the track graph's allocation fails and the engine must
+exit 1. With F15 planted it exits 0 (seen on a copy of the tree built with
+the line dropped).
 
 F3 was first given ``make dome measure ARR=reduced``. That check cannot catch
 a dropped constraint, because the measurement times the paths that are

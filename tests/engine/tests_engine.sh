@@ -247,6 +247,27 @@ refused_problem() {
     fi
 }
 
+# A problem too large for the memory the engine may have (a 1.5 GB address
+# space set here) must end in the internal-error status with its message,
+# and write nothing: small_good with 4,000 more tracks on each layer.
+add_test engine internal_error_status
+test_internal_error_status() {
+    local dir=$scratch/internal_error_status
+    mkdir -p "$dir"
+    render small_good "$dir/base.txt" || return 1
+    awk '$1 == "die" { width = $4; height = $5 } { print }
+         END { for (i = 0; i < 4000; i++) {
+                   printf "track M7 %.3f 0.000 %.3f\n", (i + 0.5) * width / 4000, height
+                   printf "track M8 %.3f 0.000 %.3f\n", (i + 0.5) * height / 4000, width } }' "$dir/base.txt" >"$dir/large.txt"
+    rm -f "$dir/large.solution"
+    (ulimit -v 1500000 && exec "$engine" solve --problem "$dir/large.txt" --out "$dir/large.solution") >"$dir/stdout" 2>"$dir/stderr"
+    status=$?
+    [[ $status -eq 1 ]] || note "exit $status, not 1: $(tail -n 1 "$dir/stderr" | head -c 160)"
+    grep -q '^dome-engine: error: internal:' "$dir/stderr" || note "no internal-error message"
+    [[ -e $dir/large.solution ]] && note "a solution was written"
+    [[ -z $why ]]
+}
+
 add_test engine reject_short_records
 test_reject_short_records() {
     local dir=$scratch/reject_short_records kind bad=""

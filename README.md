@@ -191,10 +191,8 @@ Missed bars and failing checks:
    left out, and on the tops the partitions are drawn from M4 up with a 2 um
    band of M1 to M3.
 5. The CI step `compare` is a listed miss for the capacitance bar on the
-   reduced arrangement, `engine-unit` for `end_to_end_sibling` (6.4 ps after
-   the sibling correction, exit 4), and `faults` for F15, which no engine
-   test catches because no black-box input reaches the engine's
-   internal-error exit (`tests/ci_known_misses.txt`).
+   reduced arrangement, and `engine-unit` for `end_to_end_sibling` (6.4 ps
+   after the sibling correction, exit 4) (`tests/ci_known_misses.txt`).
 6. Engine tests listed as misses (`tests/known_misses.txt`): four `solve_*`
    tests whose cases leave a spread over the 4 ps stop (6.9 to 12.8 ps), so
    the engine exits 4, and `trunk_input_slew`, because the engine plans five
