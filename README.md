@@ -45,8 +45,7 @@ once the steps it needs have passed, so the tests run beside the partition
 hardening, and the baseline, the dome path and the faults run side by side.
 It lists each step with its start and duration (`build/ci/times.tsv`); steps
 expected to fail are in `tests/ci_known_misses.txt` with their reasons. The
-last run from a clean clone took 15 minutes on 15 cores with other jobs on the
-machine (`runs/ci_time.md`).
+last run from a clean clone took 15 minutes on 15 cores (`runs/ci_time.md`).
 
 A full arrangement is rebuilt from committed files with
 
@@ -75,12 +74,13 @@ gave the same routed database byte for byte and the same comparison. The
 commits after it added input checks and the `inslew` records to the engine
 and `portslew` records (20 ps at both clock ports) to the problem file, and
 with them the engine draws the same trunk in both kept rounds on the first
-arrangement's problem file. The
-reduced arrangement's figures come from CI on a clean clone of `2f703b0`
-(`.ci/run`, 24 steps passed, three of them listed misses), and CI on a clean
-clone of `9cff66b` gave the same figures in 917 s. Six of the eight planted
-faults were caught, F4 is equivalent and F15 is a listed miss. Skew is the spread of propagated rising latency plus
-partition insertion, no derate, over every partition clock pin of a clock.
+arrangement's problem file. The reduced arrangement's figures come from CI on
+a clean clone of `2f703b0` (`.ci/run`, 24 steps passed, three of them listed
+misses), and CI on a clean clone of `8a51e93` gave the same figures in 889 s
+(25 steps passed, two of them listed misses). There, seven of the eight
+planted faults were caught and F4 is equivalent. Skew is the spread of
+propagated rising latency plus partition insertion, no derate, over every
+partition clock pin of a clock.
 Setup and hold are partition to partition through the top, timed flat with
 each partition's netlist and SPEF, 5% derate and common-path pessimism
 removal (`runs/flat_timing.md`); the figures on the partition models, whose

@@ -87,6 +87,26 @@ figures, the flat timing and `compare.md` are equal, the partition models,
 abstracts and netlists are equal, and the partition SPEF files differ only in
 their date line.
 
+## A later run on a quiet machine
+
+`.ci/run` on a clean clone of commit `8a51e93`, with an empty build folder
+and an empty HOME, took 889 s with the load average under 4 when it started.
+The hardening of both masters (`views`) took 495 s, and the faults, now
+eight rows with `internal_error_status` among the engine tests, ended last.
+
+| step | s | from (s) |
+|---|---|---|
+| engine, engine-unit | 20, 19 | 0, 20 |
+| engine-test, dome-test | 227, 155 | 20 |
+| measure-selftest | 75 | 0 |
+| views | 495 | 0 |
+| start, partition-test | 26, 83 | 495 |
+| baseline, dome | 141, 121 | 521 |
+| faults | 368 | 521 |
+| measure-dome, measure-baseline | 49, 60 | 642, 662 |
+| flat, compare | 1, 0 | 722, 723 |
+| whole run | 889 | |
+
 ## Not checked
 
 Ten threads gave the router's detailed route nothing over six on this load
