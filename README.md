@@ -155,10 +155,10 @@ Missed bars and failing checks:
    near 700 ps (insertion included) where about 500 ps would do, and draws
    2,417 um of wire against about 1,260 um for a Steiner tree over the same
    pins (`runs/trunk_latency.md`). Nine engine variants aimed at that (mux
-   tree buffered for latency, pairing by distance, low-ratio stage chains, a
-   latency term in the merge cost) drew 229 to 277 fF, but the ones under
-   240 fF left 4.8 to 13 ps of spread in the engine, and the two routed gave
-   274.2 and 278.3 fF.
+   tree buffered for latency or merged next to the mux, pairing by distance,
+   low-ratio stage chains, a latency term in the merge cost) drew 229 to
+   277 fF, but the ones under 240 fF left 4.8 to 9.9 ps of spread in the
+   engine, and the two routed gave 274.2 and 278.3 fF.
 2. Flat hold slack on the first arrangement is 4.3 ps below the baseline's at
    slow and 4.4 ps at fast (no violation). The worst pairs are router to
    scratchpad links, whose capture clock a balanced trunk delivers together

@@ -75,14 +75,19 @@ last column is the network clock's trunk latency to the routers at slow.
 | merge cost raised by the latency a merge adds from the port | 16.07 ps | 253.6 fF | 414 ps |
 | chains of `BUFx8` stages offered beside `BUFx2` ones | 3.77 ps | 276.7 fF | 528 ps |
 | pair of settings at a merge checked on the whole tree | 6.91 ps | 269.1 fF | |
+| mux tree merged at the point of each path nearest the mux, a free run kept from each mux input to a drop | 16.94 ps | 266.2 fF | 515 ps |
 
 The mux tree does not get much faster: its three pins lie up to 180 um from
 the mux, and the fastest buffering that the engine found on that tree was
 185 ps at slow from the mux to the pins, so its latency fell only from 211 to
-206 ps. The variants that draw less wire
-(229 to 240 fF, lower latency) pair the scratchpads with their neighbouring
-routers and leave merges that need more than ten stages or a lower ratio
-than any knob gives. Every change of a rule moved the engine's own spread by
+206 ps. Merging the mux tree next to the mux drew it with 35.9 fF instead of
+47.4 fF before balancing, but its root under the mux first took the track
+that the mux's other input leaves by, so that the network clock could not
+reach it (no legal solution) until each input kept a free run to a drop, and
+then the network clock's tree came out slower. The variants that draw less
+wire (229 to 240 fF, lower latency) pair the scratchpads with their
+neighbouring routers and leave merges that need more than ten stages or a
+lower ratio than any knob gives. Every change of a rule moved the engine's own spread by
 several ps either way, on this problem and on the test cases.
 
 ## Whole dome path
