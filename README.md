@@ -154,11 +154,11 @@ Missed bars and failing checks:
    392 um of track where 216 um would do, so the tree reaches its routers
    near 700 ps (insertion included) where about 500 ps would do, and draws
    2,417 um of wire against about 1,260 um for a Steiner tree over the same
-   pins (`runs/trunk_latency.md`). Nine engine variants aimed at that (mux
+   pins (`runs/trunk_latency.md`). Ten engine variants aimed at that (mux
    tree buffered for latency or merged next to the mux, pairing by distance,
    low-ratio stage chains, a latency term in the merge cost) drew 229 to
    277 fF, but the ones under 240 fF left 4.8 to 9.9 ps of spread in the
-   engine, and the two routed gave 274.2 and 278.3 fF.
+   engine, and the three routed gave 274.2, 278.3 and 245.9 fF.
 2. Flat hold slack on the first arrangement is 4.3 ps below the baseline's at
    slow and 4.4 ps at fast (no violation). The worst pairs are router to
    scratchpad links, whose capture clock a balanced trunk delivers together
@@ -169,7 +169,12 @@ Missed bars and failing checks:
    fast followed the trunk's latency to the routers by about 0.2 ps per ps
    (+38.1 ps at 256.6 ps, +33.1 ps at 280.3 ps), so the baseline's figure
    needs the trunk about 20 ps faster at fast, which only the engine
-   variants of item 1 that miss their spread reach (`runs/trunk_latency.md`).
+   variants of item 1 that miss their spread reach. A routed trunk whose
+   merges pair by distance alone, so that each scratchpad shares trunk with
+   its neighbouring router, met hold at both corners (+97.3 / +44.7 ps) with
+   245.9 fF, but missed setup at fast by 0.34 ps, grew 4.49 ps from its
+   prediction, and took the tool 42 minutes, so it was not kept
+   (`runs/trunk_latency.md`).
 3. IR drop at the top misses its 2% share: 4.06% on VDD at slow and 3.65% at
    fast on both paths at release 1.0, after the top grid was reworked (10.5%
    before). Every partition copy stays within 5% with its master's drop

@@ -72,6 +72,7 @@ last column is the network clock's trunk latency to the routers at slow.
 | mux tree for latency, pairs by distance only, 20 stages a side, 2 spare sites | 9.88 ps | 237.2 fF | 457 ps |
 | as above, with chains of `BUFx8` stages offered | 4.79 ps | 239.7 fF | 456 ps |
 | same, no spare sites | 9.07 ps | 229.3 fF | 397 ps |
+| pairs by distance only, 20 stages a side, 2 spare sites, `BUFx8` chains only where a merge is not met without them | 7.38 ps | 236.2 fF | 467 ps |
 | merge cost raised by the latency a merge adds from the port | 16.07 ps | 253.6 fF | 414 ps |
 | chains of `BUFx8` stages offered beside `BUFx2` ones | 3.77 ps | 276.7 fF | 528 ps |
 | pair of settings at a merge checked on the whole tree | 6.91 ps | 269.1 fF | |
@@ -125,26 +126,60 @@ same solutions byte for byte. The routed skew grew by up to 6.86 ps over
 the prediction, on `u_router_1_1/clk` at slow, where the tool's timer had
 already put one trunk buffer input (`dome_buf_10/A`) at 53.0 ps against the
 dome path's 52 ps. That growth was not traced further, and the change was
-not kept. `trunk_latency.png` shows that run's routed trunk, drawn by
-`flow/dome/picture.tcl`; its shape is close to the kept one
-(`dome_first_final.png`).
+not kept.
+
+## Pairing by distance
+
+A third variant was routed afterwards: pairs merged by distance alone, up to
+20 stages a side, two spare stage sites at each merge, and the `BUFx8`
+chains offered only where a merge is not met without them. The scratchpads'
+network clock pins then merge with their neighbouring routers
+(`u_spm_0` with `u_router_0_1`, `u_spm_1` with `u_router_1_1`), which
+`trunk_latency.png` shows, drawn by `flow/dome/picture.tcl`. The engine
+alone gave 7.38 ps and 236.2 fF in round 0. Through the dome path:
+
+| figure | `2f703b0` (kept) | pairs by distance |
+|---|---|---|
+| tool rounds, worst spread | 13.43, 6.19, 6.31, 6.53, 6.58 ... | 10.82, 10.52, 8.38, 14.14, 7.18, 7.84, 10.64, 28.86 |
+| round kept, tool time | 1, 608 s | 4, 2521 s |
+| clk_noc skew, func and sync, slow / fast | 6.32 / 7.42 ps | 7.64 / 7.46 ps |
+| clk_spm skew, slow / fast | 0.96 / 0.19 ps | 2.28 / 2.52 ps |
+| largest growth, predicted to routed | 2.71 ps | 4.49 ps (`u_router_2_2/clk`, +7.60) |
+| trunk capacitance at slow (wire + pins) | 278.7 fF | 245.9 fF (209.3 + 36.6) |
+| setup WNS flat, slow / fast | +200.2 / +568.8 ps | +192.0 / +564.9 ps |
+| hold WNS flat, slow / fast | +86.0 / +35.3 ps | +97.3 / +44.7 ps |
+| clk_noc trunk latency to the routers, fast | 265.0 ps | 257.8 ps |
+
+Against the baseline (+160.1 / +565.2 ps setup, +90.4 / +39.6 ps hold,
+261.4 fF), hold is met at both corners, setup at fast misses by 0.34 ps on
+`u_router_2_2` to `u_router_1_2`, and the capacitance is 10.6 fF over its
+limit. Slew, routing check, congestion and the logic proof were met. The
+tool ran for 42 minutes, against the aim of 20, because every engine round
+took three to five minutes with twice the stages and the extra chains, and
+the loop did not settle in eight rounds. The worst hold pair
+(`u_router_2_1` to `u_spm_2`, +44.7 ps) gained more than the latency alone
+explains, as the scratchpads now share more trunk with their routers. This
+is the direction for the next attempt, with the engine's time and the
+loop's settling to be fixed first; the code was not kept.
 
 ## Hold and latency
 
-Over the three routed trunks, the flat hold slack at fast follows the
-network clock's trunk latency to the routers, by about 0.2 ps per ps
+Over the three routed trunks of the whole-path table, whose topologies
+differ little, the flat hold slack at fast follows the network clock's trunk
+latency to the routers, by about 0.2 ps per ps
 (+38.1, +35.3 and +33.1 ps at 256.6, 265.0 and 280.3 ps). The worst pairs are
 router to scratchpad links in all three, and the paths are the same, so the
 difference comes from the clock latency that the two ends do not share,
 which the 5% derate scales. By that slope the baseline's +39.6 ps needs the
 trunk about 20 ps faster at the fast corner, which the lower-latency
 variants above reach in the engine (226.8 to 251.1 ps) but only with
-spreads of 4.8 to 16 ps.
+spreads of 4.8 to 16 ps. Pairing by distance met the hold bar at a latency
+only 7 ps lower, by sharing trunk between each scratchpad and its router.
 
 ## Not run or not checked
 
-- The variants of the engine table other than the two in the whole-path
-  table were not routed.
+- The variants of the engine table other than the three routed above were
+  not routed.
 - The growth on `u_router_1_1/clk` in the low-ratio run and on the mux path
   in the `c529dc8` run was not traced to nets.
 - Latency-driven topology (the mux input joined near the port, the other
