@@ -100,6 +100,57 @@ Engine::Engine(const Problem& problem_, const Models& models_, Graph& graph_)
     };
     stub("M3", "M2", alongR, alongC);
     stub("M2", "M3", acrossR, acrossC);
+
+    for (auto& track : graph.tracks) {
+        const Layer& layer = problem.layer(track.layer);
+        trackR_.push_back(layer.resistance);
+        trackC_.push_back(layer.capacitance);
+    }
+    int lower = std::min(problem.layer(graph.verticalLayer).index, problem.layer(graph.horizontalLayer).index);
+    const ViaRule* rule = problem.via(lower);
+    crossingR_ = rule ? rule->resistance : 0.0;
+    for (size_t s = 0; s < problem.sinks.size(); ++s) sinkR_.push_back(sinkAccessR(static_cast<int>(s)));
+    bufferArcs_.resize(models.cells.size());
+}
+
+bool Engine::AccessKey::operator==(const AccessKey& other) const {
+    return parentNode == other.parentNode && node == other.node && cell == other.cell && x == other.x && y == other.y &&
+           orientation == other.orientation;
+}
+
+size_t Engine::AccessHash::operator()(const AccessKey& key) const {
+    size_t seed = std::hash<int>()(key.parentNode);
+    auto mix = [&](size_t value) { seed ^= value + 0x9e3779b97f4a7c15ULL + (seed << 6) + (seed >> 2); };
+    mix(std::hash<int>()(key.node));
+    mix(std::hash<const void*>()(key.cell));
+    mix(std::hash<double>()(key.x));
+    mix(std::hash<double>()(key.y));
+    return seed;
+}
+
+const Engine::CellArc& Engine::bufferArc(int corner, const std::string& name) const {
+    auto& arcs = bufferArcs_[corner];
+    auto found = arcs.find(name);
+    if (found != arcs.end()) return found->second;
+    CellArc entry;
+    entry.buffer = problem.buffer(name);
+    entry.cell = models.cells[corner].at(name);
+    entry.input = entry.cell->pin(entry.buffer->input);
+    entry.output = entry.cell->pin(entry.buffer->output);
+    entry.arc = combinationalArc(*entry.cell, entry.buffer->input, entry.buffer->output);
+    return arcs.emplace(name, entry).first->second;
+}
+
+const Engine::AccessRC& Engine::bufferAccessRC(const Tree& tree, int index) const {
+    const TreeNode& n = tree.nodes[index];
+    AccessKey key{tree.nodes[n.parent].node, n.node, bufferArc(0, n.buffer).buffer, n.placement.x, n.placement.y,
+                  n.placement.orientation};
+    auto found = accessCache_.find(key);
+    if (found != accessCache_.end()) return found->second;
+    Access input, output;
+    bufferAccess(tree, index, input, output);
+    AccessRC rc{accessR(input), accessC(input), accessR(output), accessC(output)};
+    return accessCache_.emplace(std::move(key), rc).first->second;
 }
 
 double Engine::viaR(int top, int bottom) const {
@@ -213,12 +264,11 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
     for (size_t i = 0; i < count; ++i) {
         const TreeNode& n = tree.nodes[i];
         if (i > 0 && !n.buffer.empty()) {
-            Access input, output;
-            bufferAccess(tree, static_cast<int>(i), input, output);
-            inR[i] = accessR(input);
-            inC[i] = accessC(input);
-            outR[i] = accessR(output);
-            outC[i] = accessC(output);
+            const AccessRC& rc = bufferAccessRC(tree, static_cast<int>(i));
+            inR[i] = rc.inR;
+            inC[i] = rc.inC;
+            outR[i] = rc.outR;
+            outC[i] = rc.outC;
         } else if (n.mux >= 0) {
             Access access = muxAccess(tree, static_cast<int>(i));
             inR[i] = accessR(access);
@@ -232,20 +282,13 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
     }
 
     auto edgeR = [&](const TreeNode& n) {
-        if (n.via) {
-            int lower = std::min(problem.layer(graph.verticalLayer).index, problem.layer(graph.horizontalLayer).index);
-            const ViaRule* rule = problem.via(lower);
-            return rule ? rule->resistance : 0.0;
-        }
-        const GraphTrack& track = graph.tracks[graph.nodes[n.node].track];
-        return problem.layer(track.layer).resistance * drawnLength(tree, static_cast<int>(&n - tree.nodes.data()));
+        if (n.via) return crossingR_;
+        return trackR_[graph.nodes[n.node].track] * drawnLength(tree, static_cast<int>(&n - tree.nodes.data()));
     };
     auto edgeC = [&](const TreeNode& n) {
         if (n.via) return 0.0;
-        const GraphTrack& track = graph.tracks[graph.nodes[n.node].track];
-        return problem.layer(track.layer).capacitance * drawnLength(tree, static_cast<int>(&n - tree.nodes.data()));
+        return trackC_[graph.nodes[n.node].track] * drawnLength(tree, static_cast<int>(&n - tree.nodes.data()));
     };
-    auto bufferCell = [&](const std::string& name) { return problem.buffer(name); };
     auto pinCap = [&](const TreeNode& n, bool rising) {
         if (n.sink >= 0) return models.sinkCap[corner][n.sink];
         if (n.mux >= 0) {
@@ -283,7 +326,7 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
             result.drivenCap[*it] = drivenRise[*it];
         }
         if (!n.buffer.empty()) {
-            const LibPin* pin = cells.at(n.buffer)->pin(bufferCell(n.buffer)->input);
+            const LibPin* pin = bufferArc(corner, n.buffer).input;
             loadRise[*it] = pin->riseCap() + inC[*it];
             loadFall[*it] = pin->fallCap() + inC[*it];
             result.pinCap += pin->riseCap();
@@ -308,11 +351,9 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
     std::vector<double> worst(count, 0);
 
     auto driveFrom = [&](int index, double inRise, double inFall, double slewRise, double slewFall,
-                         const LibCell* cell, const std::string& inputPin, const std::string& outputPin) {
+                         const LibCell* cell, const TimingArc* arc, const LibPin* out) {
         State state{inRise, inFall, slewRise, slewFall};
         if (cell) {
-            const TimingArc* arc = combinationalArc(*cell, inputPin, outputPin);
-            const LibPin* out = cell->pin(outputPin);
             double limit = out->maxCapacitance > 0 ? out->maxCapacitance : 1e9;
             if (problem.capLimit > 0) limit = std::min(limit, problem.capLimit);
             if (drivenRise[index] > limit) result.capViolation = true;
@@ -330,10 +371,11 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
 
     if (tree.sourceMux >= 0) {
         const Mux& mux = problem.muxes[tree.sourceMux];
-        driveFrom(0, rootArrivalRise, rootArrivalFall, rootSlewRise, rootSlewFall, cells.at(mux.cell), muxInputPin,
-                  mux.output);
+        const LibCell* cell = cells.at(mux.cell);
+        driveFrom(0, rootArrivalRise, rootArrivalFall, rootSlewRise, rootSlewFall, cell,
+                  combinationalArc(*cell, muxInputPin, mux.output), cell->pin(mux.output));
     } else {
-        driveFrom(0, rootArrivalRise, rootArrivalFall, rootSlewRise, rootSlewFall, nullptr, "", "");
+        driveFrom(0, rootArrivalRise, rootArrivalFall, rootSlewRise, rootSlewFall, nullptr, nullptr, nullptr);
     }
     result.rise[0] = rootArrivalRise;
     result.fall[0] = rootArrivalFall;
@@ -352,12 +394,12 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
 
         double pinRise = elmRise[index], pinFall = elmFall[index];
         if (!n.buffer.empty()) {
-            const LibPin* pin = cells.at(n.buffer)->pin(bufferCell(n.buffer)->input);
+            const LibPin* pin = bufferArc(corner, n.buffer).input;
             pinRise += inR[index] * (pin->riseCap() + 0.5 * inC[index]);
             pinFall += inR[index] * (pin->fallCap() + 0.5 * inC[index]);
         } else if (n.sink >= 0) {
-            pinRise += sinkAccessR(n.sink) * models.sinkCap[corner][n.sink];
-            pinFall += sinkAccessR(n.sink) * models.sinkCap[corner][n.sink];
+            pinRise += sinkR_[n.sink] * models.sinkCap[corner][n.sink];
+            pinFall += sinkR_[n.sink] * models.sinkCap[corner][n.sink];
         } else if (n.mux >= 0) {
             pinRise += inR[index] * (pinCap(n, true) - 0.5 * inC[index]);
             pinFall += inR[index] * (pinCap(n, false) - 0.5 * inC[index]);
@@ -379,9 +421,9 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
         worst[driver] = std::max({worst[driver], result.riseSlew[index], result.fallSlew[index]});
 
         if (!n.buffer.empty()) {
-            const BufferCell* buffer = bufferCell(n.buffer);
+            const CellArc& buffer = bufferArc(corner, n.buffer);
             driveFrom(index, result.rise[index], result.fall[index], result.riseSlew[index], result.fallSlew[index],
-                      cells.at(n.buffer), buffer->input, buffer->output);
+                      buffer.cell, buffer.arc, buffer.output);
         }
     }
 

@@ -2,6 +2,7 @@
 
 #include <map>
 #include <string>
+#include <unordered_map>
 #include <vector>
 
 #include "dome/graph.h"
@@ -113,6 +114,37 @@ struct Engine {
     // root is a mux.
     TreeTiming time(const Tree& tree, int corner, double rootArrivalRise, double rootArrivalFall,
                     double rootSlewRise, double rootSlewFall, const std::string& muxInputPin) const;
+
+private:
+    // Lookups that time() repeats for every trial tree
+    struct CellArc {
+        const LibCell* cell = nullptr;
+        const LibPin* input = nullptr;
+        const LibPin* output = nullptr;
+        const TimingArc* arc = nullptr;
+        const BufferCell* buffer = nullptr;
+    };
+    struct AccessKey {
+        int parentNode, node;
+        const BufferCell* cell;
+        double x, y;
+        std::string orientation;
+        bool operator==(const AccessKey& other) const;
+    };
+    struct AccessHash {
+        size_t operator()(const AccessKey& key) const;
+    };
+    struct AccessRC {
+        double inR, inC, outR, outC;
+    };
+    std::vector<double> trackR_, trackC_;
+    double crossingR_ = 0;
+    std::vector<double> sinkR_;
+    mutable std::vector<std::unordered_map<std::string, CellArc>> bufferArcs_;  // [corner]
+    mutable std::unordered_map<AccessKey, AccessRC, AccessHash> accessCache_;
+
+    const CellArc& bufferArc(int corner, const std::string& name) const;
+    const AccessRC& bufferAccessRC(const Tree& tree, int index) const;
 };
 
 }  // namespace dome
