@@ -4,11 +4,12 @@ Design review
 
 The plan of the tool and the test chip was reviewed before any design work,
 by working concrete cases through it and recomputing its budgets. Every fault
-below was shown with a failing case, and the plan was fixed for each. No
+below was shown with a failing case, and the plan was fixed for each unless
+the table gives the reason for no change. No
 requirement was eased. R1 to R12 came from the first round. R13 to R15 came
 from a second reading of the fixed plan, in which the cases were worked by
 hand and nothing was run. R16 to R20 came from the review of the shared-tree
-plan below.
+plan, and R21 to R26 from the review of the candidate trunks.
 
 Severity is high where the fault breaks a bar or lets a check pass falsely,
 medium where it costs a share of a budget, and low where it only dilutes a
@@ -326,3 +327,85 @@ findings continue the numbering.
        inputs. Replay checks each kept site and wire, releases only blocked
        branches and reports them (specification, Incremental mode).
      - incremental test with a cell planted on a kept site, not built yet
+
+Review of the candidate trunks
+==============================
+
+The engine was changed to build, in every round, one candidate trunk under
+each of three rule sets and keep one (specification, Algorithm). The change
+was read by working the small test problems through it, with a stand-in timer
+for the closed loop, a build with the thread checker, tighter memory limits
+and moved pins. These findings continue the numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R21
+     - high
+     - The first version kept whichever candidate was best in every round.
+       With a stand-in timer whose error is fixed per topology, the loop on
+       ``two_clocks_mux`` changed sets four times in eight rounds and reached
+       22.08 ps, against 8.26 to 14.58 ps for any one set alone. Anchors
+       measured on one trunk corrected another, and a change of topology was
+       taken for a knob's sensitivity (gains of 0.54 to 1.51 where 1 was
+       right).
+     - A later round keeps the previous round's set unless that set misses
+       the planned slew or the stop spread and another set meets both. After
+       a change, every anchor is written again with the new trunk's model
+       latency and corrected prediction, so no gain moves across it.
+     - engine tests ``correction_round_rules`` and ``rule_change_anchors``
+       (seen to fail on an engine without the restart, gains 1.73 and 1.29);
+       the rule set of every round in the first arrangement's run record
+   * - R22
+     - medium
+     - Three candidates take 4.5 to 5.9 times the CPU time of one, and a
+       round's wall time follows the slowest set (``crowded_grid`` 43.1
+       against 21.7 s), which could take the tool past its 20 minute aim on
+       the first arrangement.
+     - The candidates run in threads of their own. The thread count stays at
+       three, because the three sets need no more, and a machine with fewer
+       cores only runs them in turn.
+     - tool run time in the first arrangement's run record
+   * - R23
+     - medium
+     - A candidate 0.06 ps over the planned slew loses to any within it. On
+       ``low_group`` the trunk paired by delay (3.51 ps, 168.5 fF, 54.06 ps)
+       loses to the one paired by wire (1.33 ps, 179.6 fF, 35 buffers).
+     - No change. The plan sets 54 ps for every trunk input so that routing
+       and extraction keep it under the 60 ps limit, and the engine takes it
+       as a bound, not as a cost. The capacitance that the order costs on
+       ``low_group`` is recorded with its test.
+     - engine test ``candidate_selection_order``; ``shared_delay_stages``,
+       a listed miss
+   * - R24
+     - medium
+     - Pairing by wire departs from the plan's topology step, in which sinks
+       that need the same delay pair first and share one chain of stages. On
+       ``low_group`` the trunk paired by wire splits the three low sinks.
+     - Pairing by delay stays as two of the three sets, and the specification
+       says which one a trunk was built under. The test of the shared chain
+       stays in and is a listed miss where the wire set is kept.
+     - ``shared_delay_stages`` (listed miss); flat hold on the first
+       arrangement against the baseline
+   * - R25
+     - low
+     - A thread that cannot start ended the engine with an abort and no
+       message (``small_good`` with 600 MB stacks in 1.5 GB, exit 134).
+     - A candidate whose thread cannot start is built in the calling thread,
+       and the log says so.
+     - engine test ``thread_start_failure`` (same solution as without the
+       limit)
+   * - R26
+     - low
+     - Moving one pin of ``low_group`` by one or two M7 pitches changed the
+       kept set in three runs of four, and 4 or 5 of 35 buffers kept their
+       site and cell.
+     - An incremental run builds its branches under the kept trunk's rule set
+       and builds no other candidate (specification, Incremental mode).
+     - incremental test with a moved port, not built yet

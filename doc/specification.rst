@@ -76,15 +76,13 @@ Each clock source gets one tree over all of its sinks in every mode, built on
 the graph of reserved tracks. The trees driven by the clock mux are built
 first, and the mux with its output repeater then counts as one load of fixed
 delay on each of its inputs' trees. Each load is led to the nearest buffer
-site in a channel, and the loads are joined bottom-up: pairs close both in
-wire and in needed delay (the insertion delay, or the mux path's latency)
-merge first, so sinks of one kind of partition share one subtree. Each merge
-point comes from path expansion between the two subtree roots and lies where
-their estimated delays meet. Where the wire cannot absorb the difference, the
-faster side gets a run of stage sites at its own root, so one chain of stages
-serves every sink below it. Repeaters go only on buffer sites above free
-channel rows and are chosen by dynamic programming for the least capacitance
-under the planned slew of 54 ps at both corners.
+site in a channel, and the loads are joined bottom-up, the cheapest pair
+first. Each merge point comes from path expansion between the two subtree
+roots and lies where their estimated delays meet. Where the wire cannot absorb
+the difference, the faster side gets a run of stage sites at its own root, so
+one chain of stages serves every sink below it. Repeaters go only on buffer
+sites above free channel rows and are chosen by dynamic programming for the
+least capacitance under the planned slew of 54 ps at both corners.
 
 Every merge is then balanced at both corners, lowest first. Each side can take
 delay stages and a detour on its own wire, and its lowest repeater can change
@@ -97,11 +95,40 @@ corners. Since settings are absolute, detours and stages that balance no
 longer needs are removed in the same search. The search at a clock's top merge
 sets its slow and fast targets together for all of its pins in every mode.
 
-The closed loop times each round's trunk with the timer and feeds the
-residuals back as corrections. Every round draws the same topology and moves
-only the settings of its merges. When the engine's own timing leaves a clock
-over the 4 ps stop spread, it still writes the solution, names each missing
-pin, mode, corner and the merge that left it, and exits with status 4.
+The balance reacts strongly to small changes in how the tree is built, and no
+single way of building it wins on every floorplan. Each round therefore builds
+three candidate trunks side by side under the rule sets below and keeps one.
+
+======================= ======= =========== =========== ================
+rule set                pairing spare sites stage sites low-ratio chains
+======================= ======= =========== =========== ================
+``delay plain 4 10``    delay   4           10          no
+``delay lowratio 2 20`` delay   2           20          yes
+``wire lowratio 2 20``  wire    2           20          yes
+======================= ======= =========== =========== ================
+
+Pairing by delay costs a pair its wire plus the wire that their difference in
+needed delay is worth, and gathers the sinks of one kind of partition under
+one subtree. Pairing by wire costs the wire alone, so a partition can share
+trunk with its neighbour of the other kind, and the two then carry less
+latency that they do not share. Spare sites are the stage sites reserved at a
+subtree root beyond the estimated need, and stage sites are the most that one
+side of a merge may use. A low-ratio chain mixes the stage cell with the
+buffer whose delay grows least from the fast corner to the slow one, and is
+offered only where a merge is not met without it.
+
+A candidate within the planned slew is preferred to one beyond it. Among the
+rest, the engine keeps the lightest candidate within the 4 ps stop spread or,
+where none is, the one with the least spread. Every figure is the engine's
+own, corrected by the closed loop's anchors.
+
+The closed loop times each round's kept trunk with the timer and feeds the
+residuals back as corrections. A later round keeps the previous round's rule
+set unless that set misses the planned slew or the stop spread and another
+set meets both. The round with the least measured spread stands. When the
+engine's own timing leaves a clock over the 4 ps stop spread, it still writes
+the solution, names each missing pin, mode, corner and the merge that left it,
+and exits with status 4.
 
 Errors
 ------
@@ -132,7 +159,10 @@ because a changed load shifts every sibling under that driver. Every kept sink
 is timed again before it is declared kept. Where the changed sinks cannot reach
 the old targets (a slower partition with no removable delay on its branches),
 the targets move and delay is added once at the root of each unchanged
-subtree, which keeps their relative balance.
+subtree, which keeps their relative balance. The rebuilt branches are built
+under the rule set of the kept trunk's ``rule`` record, and no other candidate
+is built, because a new choice would redraw most of the trunk for a small move
+of one pin.
 
 The old trunk is carried onto the new start database only through its own
 reservations. Its buffer sites are blocked before the new top cells are placed,

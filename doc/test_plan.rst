@@ -100,72 +100,87 @@ the buffer and mux inputs. The check fails on a solution that has none.
 Engine tests
 ============
 
-=========================== =========================================================== ================ ===========
-test                        what it shows                                               covers           status
-=========================== =========================================================== ================ ===========
-``check_good_problems``     ``check`` accepts every good problem (exit 0)               format           passing
-``solve_small_good``        legal, balanced trunk for two sinks on one clock            R3, format       passing
-``solve_two_clocks_mux``    two clocks, a mux, two modes, N, MX and MY placements       R4, R9           listed miss
-``solve_three_clocks``      three clocks without a mux                                  synthetic        passing
-``solve_mixed_sizes``       partitions of three sizes and insertion delays              synthetic        passing
-``solve_cut_tracks``        tracks cut by a channel routing blockage and power stacks   R8               listed miss
-``solve_one_direction``     a pin reachable only from below along M7                    R8               passing
-``solve_shared_driver_*``   the three R5 floorplans, each legal and balanced (``_a``    R5               listed miss
-                            and ``_b`` pass)
-``solve_crowded_grid``      sixteen small partitions in a 4 x 4 grid with 10 um         synthetic        listed miss
-                            channels, legal and balanced
-``crowded_detours``         the same grid with every rule but the 4 ps spread, so       synthetic        passing
-                            detours that compete for one free track must not short
-``unused_via_rule``         raising the M8 to M9 via resistance a hundredfold leaves    RC model         passing
-                            the exit status, solution and SPEF of ``small_good`` and
-                            ``two_clocks_mux`` unchanged, because no trunk via uses it
-``r1_far_and_mux``          far pin at about 330/200 ps against a pin behind the mux    R1               passing
-                            at 345/185 ps in sync: balanced at both corners (exit 0),
-                            or exit 4 with a legal solution whose ``miss`` records
-                            and log name the pins and a reason
-``missed_target_report``    ``out_of_reach``: a sink 520 ps later at SS and 60 ps       R1, R16          passing
-                            later at FF than its sibling. Exit 4, a legal solution
-                            and SPEF, ``miss`` records and log lines for the pins
-``shared_delay_stages``     ``low_group``: three sinks with 65 ps (SS) less insertion   R16, R19         passing
-                            than six others. Exit 0 and legal, every delay stage on a
-                            low sink's path serves all three (or the log names the
-                            private branch), at most 20 trunk buffers
-``trunk_input_slew``        every case that solves: planned slew at every sink, trunk   R4, R19          listed miss
-                            buffer and mux input at most 54 ps
-``clock_summary_records``   every case that solves: the ``trunk`` records agree with    R12, R19         passing
-                            the drawn trunk
-``r4_mux_repeater``         the mux output drives one repeater within 10 um over at     R4               passing
-                            most 5 fF of wire, and both modes are balanced or their
-                            pins that miss are named
-``r5_moved_port``           a sibling's port moved 30 um: a sink whose path changed     R5               passing
-                            must get a new prediction, one whose path is the same
-                            must keep it (0.05 ps)
-``r5_heavier_pin``          as above, with the sibling's pin at 24 fF                   R5               passing
-``r5_sibling_correction``   both siblings measured 6.6/2.4 ps late: the next round      R5, R10          passing
-                            says round 1, reacts, and is balanced
-``r6_unequal_arcs``         unequal min and max clock-tree-path arcs: exit 2            R6               passing
-``reject_*``                no insertion arc, a missing corner, an unreachable pin,     bad input        passing
-                            version 2, ns units, a short record, an unknown record,
-                            a bad number, an unknown layer, a missing problem file, a
-                            correction without its previous solution: exit 2, a
-                            ``dome-engine: error:`` message, nothing written
-``r10_correction_rounds``   a round with a correction is legal and says round 1, the    R10              passing
-                            same correction gives the same exit status and file, and a
-                            zero-residual round that keeps the trunk keeps its
-                            predictions
-``determinism``             the same problem gives the same exit status, solution and   R10              passing
-                            SPEF
-``solution_format``         only the documented records, summary with its keywords      format           passing
-``reject_short_records``    each record kind of ``small_good`` with its last field      bad input        passing
-                            cut off is refused (exit 2)
-``reject_bad_model_tables`` ``small_good`` with a partition model whose time unit is    bad input        passing
-                            0 ps, and with one whose insertion table has an empty
-                            index or no index list: exit 2, a message, nothing
-                            written
-``internal_error_status``   ``small_good`` with 4,000 more tracks on each reserved     exit status      passing
-                            layer, run in a 1.5 GB address space: exit 1, a
-                            ``dome-engine: error: internal:`` message, nothing written
-=========================== =========================================================== ================ ===========
+=============================== =========================================================== ================ ===========
+test                            what it shows                                               covers           status
+=============================== =========================================================== ================ ===========
+``check_good_problems``         ``check`` accepts every good problem (exit 0)               format           passing
+``solve_small_good``            legal, balanced trunk for two sinks on one clock            R3, format       passing
+``solve_two_clocks_mux``        two clocks, a mux, two modes, N, MX and MY placements       R4, R9           listed miss
+``solve_three_clocks``          three clocks without a mux                                  synthetic        passing
+``solve_mixed_sizes``           partitions of three sizes and insertion delays              synthetic        passing
+``solve_cut_tracks``            tracks cut by a channel routing blockage and power stacks   R8               listed miss
+``solve_one_direction``         a pin reachable only from below along M7                    R8               passing
+``solve_shared_driver_*``       the three R5 floorplans, each legal and balanced            R5               passing
+``solve_crowded_grid``          sixteen small partitions in a 4 x 4 grid with 10 um         synthetic        listed miss
+                                channels, legal and balanced
+``crowded_detours``             the same grid with every rule but the 4 ps spread, so       synthetic        passing
+                                detours that compete for one free track must not short
+``unused_via_rule``             raising the M8 to M9 via resistance a hundredfold leaves    RC model         passing
+                                the exit status, solution and SPEF of ``small_good`` and
+                                ``two_clocks_mux`` unchanged, because no trunk via uses it
+``r1_far_and_mux``              far pin at about 330/200 ps against a pin behind the mux    R1               passing
+                                at 345/185 ps in sync: balanced at both corners (exit 0),
+                                or exit 4 with a legal solution whose ``miss`` records
+                                and log name the pins and a reason
+``missed_target_report``        ``out_of_reach``: a sink 520 ps later at SS and 60 ps       R1, R16          passing
+                                later at FF than its sibling. Exit 4, a legal solution
+                                and SPEF, ``miss`` records and log lines for the pins
+``shared_delay_stages``         ``low_group``: three sinks with 65 ps (SS) less insertion   R16, R19,        listed miss
+                                than six others. Exit 0 and legal, every delay stage on a
+                                low sink's path serves all three (or the log names the      R24
+                                private branch), at most 20 trunk buffers
+``trunk_input_slew``            every case that solves: planned slew at every sink, trunk   R4, R19          passing
+                                buffer and mux input at most 54 ps
+``clock_summary_records``       every case that solves: the ``trunk`` records agree with    R12, R19         passing
+                                the drawn trunk
+``r4_mux_repeater``             the mux output drives one repeater within 10 um over at     R4               passing
+                                most 5 fF of wire, and both modes are balanced or their
+                                pins that miss are named
+``r5_moved_port``               a sibling's port moved 30 um: a sink whose path changed     R5               passing
+                                must get a new prediction, one whose path is the same
+                                must keep it (0.05 ps)
+``r5_heavier_pin``              as above, with the sibling's pin at 24 fF                   R5               passing
+``r5_sibling_correction``       both siblings measured 6.6/2.4 ps late: the next round      R5, R10          passing
+                                says round 1, reacts, and is balanced
+``r6_unequal_arcs``             unequal min and max clock-tree-path arcs: exit 2            R6               passing
+``reject_*``                    no insertion arc, a missing corner, an unreachable pin,     bad input        passing
+                                version 2, ns units, a short record, an unknown record,
+                                a bad number, an unknown layer, a missing problem file, a
+                                correction without its previous solution: exit 2, a
+                                ``dome-engine: error:`` message, nothing written
+``r10_correction_rounds``       a round with a correction is legal and says round 1, the    R10              passing
+                                same correction gives the same exit status and file, and a
+                                zero-residual round that keeps the trunk keeps its
+                                predictions
+``determinism``                 the same problem gives the same exit status, solution and   R10              passing
+                                SPEF
+``solution_format``             only the documented records, summary with its keywords      format           passing
+``reject_short_records``        each record kind of ``small_good`` with its last field      bad input        passing
+                                cut off is refused (exit 2)
+``reject_bad_model_tables``     ``small_good`` with a partition model whose time unit is    bad input        passing
+                                0 ps, and with one whose insertion table has an empty
+                                index or no index list: exit 2, a message, nothing
+                                written
+``internal_error_status``       ``small_good`` with 4,000 more tracks on each reserved      exit status      passing
+                                layer, run in a 1.5 GB address space: exit 1, a
+                                ``dome-engine: error: internal:`` message, nothing written
+``candidate_rule_records``      five cases: one ``rule`` record naming a set of the         R21              passing
+                                specification's table, a log line for each of the three
+                                candidates and one kept line for the same set, and in
+                                round 0 the kept candidate's figures equal the solution's
+``candidate_selection_order``   every case that solves: the kept candidate is the one the   R23              passing
+                                selection order picks from the three logged candidates
+``correction_round_rules``      ``shared_driver_a`` with the correction of                  R21              passing
+                                ``r5_sibling_correction``: round 1 logs three candidates
+                                and obeys the order, accepts a previous solution under
+                                another set, and refuses a ``rule`` record with three or
+                                five fields (exit 2)
+``rule_change_anchors``         the same, where round 1 changes the set: a round 2 whose    R21              passing
+                                timer differs by 3.0/1.0 ps keeps the set and every gain
+``thread_start_failure``        ``small_good`` with 600 MB stacks in a 1.5 GB address       R25              passing
+                                space: the candidate whose thread cannot start is built in
+                                turn, exit 0 and the same solution
+=============================== =========================================================== ================ ===========
 
 The ``solve_*`` tests, ``shared_delay_stages`` and ``r5_sibling_correction``
 judge the 4 ps spread, so they need exit 0. The other tests that solve a good
@@ -226,29 +241,19 @@ With the shared-tree engine, ``missed_target_report``, ``r1_far_and_mux`` and
 ``clock_summary_records`` pass. On ``out_of_reach`` the engine exits 4 with
 spreads of 132.7 ps at SS and 138.2 ps at FF, and on ``far_and_mux`` with
 15.6 and 17.0 ps in sync, naming both pins and the merge whose settings cannot
-reach both corners. ``shared_delay_stages`` passes since the balance offers
-new routes together with a resized repeater and keeps the routes offered to
-two sides of one merge apart. Before that, the spread on ``low_group`` was
-5.9 ps at SS and 5.0 ps at FF, and two sides had taken routes over the same
-track, which left a buffer (``dome_buf_12``) whose output net had no load.
-``trunk_input_slew`` is a
-listed miss. The sinks' planned slews on every case are at most 53.9 ps, but
-five trunk buffer inputs are planned over 54 ps: three on ``mixed_sizes`` (up
-to 61.8 ps at SS), one on ``shared_driver_a`` (56.3 ps) and one on
-``low_group`` (54.1 ps). The balance raises them. It times each setting at a
-merge with the other side as it is, and the two sides share the net above the
-merge point, so on ``shared_driver_a`` a detour on one side and a resized
-repeater on the other planned 56.3 ps at ``dome_buf_3/A`` although each kept
-54 ps alone. A check of the pair on the whole tree made the test pass, but
-was reverted because the tool's loop no longer settled on the first
-arrangement with it.
+reach both corners.
 
-The ``solve_*`` tests of ``two_clocks_mux``, ``cut_tracks``,
-``shared_driver_c`` and ``crowded_grid`` are listed as well, because the
-engine leaves worst spreads of 6.9, 9.9, 4.4 and 12.8 ps there and exits 4.
-The tests built on these cases pass on the solutions written with exit 4. In
-CI the ``engine-unit`` step is a listed miss for ``end_to_end_sibling``, whose
-round after the correction leaves 6.4 ps at FF.
+With the candidate trunks, ``trunk_input_slew`` and the ``shared_driver_c``
+case pass, because a candidate within the planned slew is kept over one beyond
+it. ``shared_delay_stages`` is a listed miss. On ``low_group`` the trunk
+paired by delay plans 54.06 ps at one buffer input and the one with low-ratio
+chains leaves 4.1 ps, so the trunk paired by wire is kept (1.3 ps, 179.6 fF),
+and it splits the three low sinks over 35 buffers (R23, R24). The ``solve_*``
+tests of ``two_clocks_mux``, ``cut_tracks`` and ``crowded_grid`` stay listed,
+because the best candidate leaves worst spreads of 4.4, 5.3 and 10.3 ps there
+and the engine exits 4. The tests built on these cases pass on the solutions
+written with exit 4. In CI the ``engine-unit`` step is a listed miss for
+``end_to_end_sibling``, whose round after the correction leaves 6.4 ps at FF.
 
 Each new test was seen to fail on a bad input. The engine before shared trees
 exits 0 on ``out_of_reach`` with a 384 ps spread, gives each low sink of

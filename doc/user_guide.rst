@@ -803,9 +803,9 @@ Solution file
 -------------
 
 Written by the engine, read by the front end. The lines below are from the
-worked example's round 0, whose engine wrote no ``inslew`` records yet. The
-present engine writes one for every trunk buffer and mux input, mode and
-corner.
+worked example's round 0, whose engine wrote no ``inslew`` or ``rule``
+records yet. The present engine writes an ``inslew`` for every trunk buffer
+and mux input, mode and corner, and one ``rule`` record.
 
 .. code-block:: text
 
@@ -836,6 +836,9 @@ wire         net, layer, centreline x0 y0 x1 y1; one straight segment
 via          net, via definition, x, y
 inslew       ``inst/pin`` of a trunk buffer or mux input, mode, corner, planned
              slew at the pin (ps)
+rule         rule set the trunk was built under: pairing (``delay`` or
+             ``wire``), chains (``plain`` or ``lowratio``), spare stage sites,
+             stage sites a side
 predict      sink, mode, corner, predicted latency with insertion, slew at pin
 anchor       sink, mode, corner, the engine's model latency of the previous
              round, the timer's latency of it, the gain (rounds 1 and later)
@@ -868,9 +871,10 @@ corners, and the pin or mux input on the other side. The second says that
 every merge met its 0.5 ps tolerance and the residuals added up along the
 path. Both lines are from the engine's test problem ``two_clocks_mux``.
 
-The front end reads every record above. Any other record of the form
-``[a-z][a-z_]*`` is passed back unread and named once in the log, and other
-text, a wrong header or wrong units stops the run.
+The front end reads every record above except ``anchor`` and ``inslew``, and
+logs the ``rule`` of each round. These two and any other record of the form ``[a-z][a-z_]*`` are passed back unread and
+named once in the log, and other text, a wrong header or wrong units stops
+the run.
 
 A ``predict`` latency is corrected by the sink's ``anchor`` where there is one.
 The engine reads its previous solution back in the next round, so the front
@@ -1118,29 +1122,35 @@ to a mux input is not walled off by a big tree. Each load is first led along
 free track to the nearest buffer drop in a channel (at least 3 um from a mux
 pin), so that no pin hangs off a long wire over a partition.
 
-The loads are then joined bottom-up by path expansion on the graph. The pair
-joined next is the one with the least wire between their roots plus the wire
-that their difference in estimated delay is worth, taken as the delay per um
-of a repeated line on the vertical track layer at the slow corner. Loads of
-one kind of partition need the same delay, so they gather under one subtree
-before the kinds meet. A sink's estimate is its insertion at 30 ps of slew,
-and a mux input's is the mux arc plus the mean latency of the mux tree as
-balanced. The merge point is the crossing on the path where the two
-estimates plus their wire meet, among the crossings that still have free
-track toward the driver. Where a root is walled in anyway, the two nearest
-subtrees are joined at whatever nodes lie closest and hung again from there,
-and the log says so. Wire away from free sites counts 1.6 times its length,
-so that trees branch in the channels where they can be buffered.
+The loads are then joined bottom-up by path expansion on the graph. Under the
+rule sets that pair by delay, the pair joined next is the one with the least
+wire between their roots plus the wire that their difference in estimated
+delay is worth. Loads of one kind of partition need the same delay, so they
+gather under one subtree before the kinds meet. Under the rule set that pairs
+by wire, the wire alone decides, so a scratchpad joins the router beside it
+and the two share trunk. On the first arrangement's problem the trunk paired
+by wire came out 27 fF lighter than the one paired by delay with the same
+stage settings (236.2 against 263.0 fF in round 0). A sink's estimate is its
+insertion at 30 ps of slew, and a mux input's is the mux arc plus the mean
+latency of the mux tree as balanced. Delay is converted to wire at the delay
+per um of a repeated line on the vertical track layer at the slow corner. The
+merge point is the crossing on the path where the two estimates plus their
+wire meet, among the crossings that still have free track toward the driver.
+Where a root is walled in anyway, the two nearest subtrees are joined at
+whatever nodes lie closest and hung again from there, and the log says so.
+Wire away from free sites counts 1.6 times its length, so that trees branch in
+the channels where they can be buffered.
 
-Where the wire on the path cannot make up the difference of the estimates,
-the faster side needs delay stages. Before such a merge, each side gets a run
-of stage sites on one vertical track at its own root: as many as the
-difference needs plus four on the faster side, and four on the other, because
-the estimates are rough. A chain there serves every sink below it. On the
-first arrangement the scratchpads' ``clk_net`` pins need 60 to 70 ps more
-than the routers, and their subtree gets one such run. A load that meets the
-others only at the last merge keeps a branch of its own from the root, and
-the log names it with the reason.
+Where the wire on the path cannot make up the difference of the estimates, the
+faster side needs delay stages. Before such a merge, each side gets a run of
+stage sites on one vertical track at its own root: as many as the difference
+needs plus the rule set's spare sites (four, or two under the low-ratio rule
+sets) on the faster side, and the spare sites alone on the other, because the
+estimates are rough. A chain there serves every sink below it. On the first
+arrangement the scratchpads' ``clk_net`` pins need 60 to 70 ps more than the
+routers, and their subtree gets one such run. A load that meets the others
+only at the last merge keeps a branch of its own from the root, and the log
+names it with the reason.
 
 A mux output always drives exactly one repeater at the nearest buffer drop. A
 clock port drives one repeater at the first drop on its way to the loads. The
@@ -1182,22 +1192,29 @@ loads less the arrival at the merge point, at every corner, with the closed
 loop's corrections. A side can take these settings on the wire from the merge
 point down to its own root:
 
-* 0 to 10 delay stages of the smallest buffer, on the straight buffer drops
-  of that wire, nearest the root first. The stage nearest the root drives the
-  subtree, so it is tried in the two smallest sizes that keep the slew.
-* A detour. The longest wire between the merge point, the side's repeaters
-  and its root is routed again over free track through one waypoint, up to
-  60 um longer, with lengths at least 3 um apart. A repeater at either end
-  keeps its straight exit.
+* Up to 10 delay stages (20 under the low-ratio rule sets) of the smallest
+  buffer, on the straight buffer drops of that wire, nearest the root first.
+  The stage nearest the root drives the subtree, so it is tried in the two
+  smallest sizes that keep the slew.
+* Chains of two or more stages in the buffer whose delay driving its own kind
+  grows least from the fast corner to the slow one (among those with at most
+  twice the stage cell's input capacitance), and chains with half of their
+  stages in that cell. Their ratio then steps between the two cells', which a
+  detour alone cannot reach within its length. They are offered only under the
+  low-ratio rule sets and only where the merge is not met without them.
+* A detour. The longest wire between the merge point, the side's repeaters and
+  its root is routed again over free track through one waypoint, up to 60 um
+  longer, with lengths at least 3 um apart. A repeater at either end keeps its
+  straight exit.
 * Another size for the side's lowest repeater, a finer step than a stage.
-* A new route for the longest wire together with another size for the
-  repeater that drives it, up to three sizes either way. The wire's own RC
-  delay is the same at both corners, while the driver's delay scales with the
-  corner. A longer route behind a larger repeater therefore adds delay at a
-  low slow-to-fast ratio (below 1 in places), and a shorter route behind a
-  smaller repeater at a high one. These are the settings that close a merge
-  whose sides are off in opposite directions at the two corners, and the
-  larger repeater keeps the slew of the longer wire within the limit.
+* A new route for the longest wire together with another size for the repeater
+  that drives it, up to three sizes either way. The wire's own RC delay is the
+  same at both corners, while the driver's delay scales with the corner. A
+  longer route behind a larger repeater therefore adds delay at a low
+  slow-to-fast ratio (below 1 in places), and a shorter route behind a smaller
+  repeater at a high one. These are the settings that close a merge whose
+  sides are off in opposite directions at the two corners, and the larger
+  repeater keeps the slew of the longer wire within the limit.
 
 The routes offered to one side are closed to the sides after it, so that two
 sides of a merge never take wires over the same track.
@@ -1294,6 +1311,20 @@ them and moving only the merges that the corrections put off by more than
 0.5 ps. The whole trunk is timed last, so a sibling that moves because its
 shared driver's load changed is seen at once, and the figures written are
 those of that final timing.
+
+Each round builds three candidate trunks this way, one under each rule set of
+the specification, in threads of their own. The log gives each candidate's
+worst spread, capacitance and worst planned slew, and the kept rule set goes
+into the solution's ``rule`` record and the front end's line for the round.
+The anchors come from the previous round's kept trunk and apply to every
+candidate, but they describe that trunk's topology only. A later round
+therefore stays with the previous round's rule set unless that set misses the
+planned slew or the stop spread and another set meets both, and the log then
+says ``kept rules changed from`` the old set. After such a change every anchor
+is written again with the new trunk's own model latency and its corrected
+prediction, so the next round sees no model movement and keeps each gain as
+it was. On the first arrangement's problem a round takes about as long as its
+slowest candidate.
 
 Known limits
 ------------

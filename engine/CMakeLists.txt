@@ -10,6 +10,7 @@ set(CMAKE_CXX_FLAGS_RELEASE "-O2")
 add_compile_options(-Wall -Wextra)
 
 find_package(ZLIB REQUIRED)
+find_package(Threads REQUIRED)
 
 add_library(dome
   src/liberty.cpp
@@ -25,7 +26,7 @@ add_library(dome
   src/correction.cpp
   src/run.cpp)
 target_include_directories(dome PUBLIC include)
-target_link_libraries(dome PUBLIC ZLIB::ZLIB)
+target_link_libraries(dome PUBLIC ZLIB::ZLIB Threads::Threads)
 
 add_executable(dome-engine src/main.cpp)
 target_link_libraries(dome-engine PRIVATE dome)

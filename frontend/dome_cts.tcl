@@ -280,7 +280,7 @@ proc dome_cts::run {args} {
         set measured [measure $results $reach [dict get $facts models]]
         set worst [worst_spread [spreads $measured]]
         lappend history [list $round $worst $solution $results $measured]
-        puts [format "dome-cts: round %d, worst spread %.2f ps" $round $worst]
+        puts [format "dome-cts: round %d, worst spread %.2f ps, trunk under rule '%s'" $round $worst [dict get $solution rule]]
         if {$worst <= [dict get $options spread]} {
             set stop "spread met"
             break

@@ -12,7 +12,7 @@ proc dome_cts::read_solution {path} {
     set lines [split [read $f] "\n"]
     close $f
     set solution [dict create round "" cells {} nets {} loads {} wires {} vias {} predict {} predict_fall {} \
-        target {} offset {} summary {} trunk {} miss {} other {}]
+        target {} offset {} summary {} trunk {} miss {} rule {} other {}]
     set number 0
     set header 0
     foreach line $lines {
@@ -51,6 +51,7 @@ proc dome_cts::read_solution {path} {
                 dict set solution target [lrange $fields 0 2] [lindex $fields 3]
             }
             summary { dict set solution summary $fields }
+            rule { dict set solution rule $fields }
             trunk {
                 if {[llength $fields] < 3} {
                     fail "$where: a trunk record has a clock, a figure and its value"

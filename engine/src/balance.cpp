@@ -14,7 +14,6 @@ const double kInfinity = std::numeric_limits<double>::infinity();
 const double kDetourReach = 60.0;  // um of extra wire one detour may add
 const double kDetourStep = 3.0;    // um between the lengths of two detours
 const int kRouteOptions = 8;
-const int kMaxStages = 10;
 // Sizes tried for the stage that drives a side's subtree, smallest first
 const int kLastSizes = 2;
 // Sizes tried either way for the repeater behind a new route
@@ -60,6 +59,7 @@ struct Balancer::Setting {
     std::vector<Placement> placements;
     double detour = 0;
     int resized = -1;  // graph node of a repeater given another size
+    bool lowRatio = false;  // stages in the low-ratio cell
     std::string resizedCell;
     Placement resizedPlacement;
 };
@@ -461,7 +461,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
             std::vector<int> sites, siteIndex;
             std::vector<Placement> placements;
             for (int at = routed.nodes[routedLower].parent; at >= 0 && at != routedMerge; at = routed.nodes[at].parent) {
-                if (static_cast<int>(sites.size()) >= kMaxStages) break;
+                if (static_cast<int>(sites.size()) >= engine_.rules.maxStages) break;
                 const TreeNode& n = routed.nodes[at];
                 const Node& node = graph.nodes[n.node];
                 if (!n.buffer.empty() || !builder_.bufferSite(n.node) || n.children.size() != 1) continue;
@@ -491,15 +491,44 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
             }
             for (auto& placement : placements) builder_.sites.release(placement);
 
+            // Chains of the smallest stage cell, of the stage cell with the
+            // lowest slow-to-fast ratio, and half of each. A chain's ratio
+            // then steps between the two, which a detour alone cannot reach
+            // within its length.
+            const std::string& lowCell = builder_.lowRatioCell().name;
             for (size_t count = 0; count <= sites.size(); ++count) {
+                std::vector<std::vector<std::string>> fills = {std::vector<std::string>(count, stageCell)};
+                if (engine_.rules.lowRatioChains && lowCell != stageCell && count > 1) {
+                    fills.push_back(std::vector<std::string>(count, lowCell));
+                    if (count > 2) {
+                        std::vector<std::string> half(count, stageCell);
+                        for (size_t j = 1; j <= count / 2; ++j) half[j] = lowCell;
+                        fills.push_back(half);
+                    }
+                }
+                for (auto& fill : fills) {
                 Setting setting;
                 setting.upper = now.upper;
                 setting.lower = now.lower;
                 setting.path = path;
                 setting.stages.assign(sites.begin(), sites.begin() + count);
                 setting.placements.assign(placements.begin(), placements.begin() + count);
-                setting.cells.assign(count, stageCell);
+                setting.cells = fill;
+                setting.lowRatio = std::find(fill.begin(), fill.end(), lowCell) != fill.end();
                 setting.detour = length - nowLength;
+
+                // Stages past the first in their own cells
+                bool fits = true;
+                std::vector<Placement> own;
+                for (size_t j = 1; j < count && fits; ++j) {
+                    if (fill[j] == stageCell) {
+                        builder_.sites.occupy(setting.placements[j], stageWidth);
+                    } else {
+                        fits = builder_.placeAt(setting.stages[j], fill[j], setting.placements[j]);
+                        if (fits) builder_.sites.occupy(setting.placements[j], problem_.buffer(fill[j])->width);
+                    }
+                    if (fits) own.push_back(setting.placements[j]);
+                }
 
                 // The stage nearest the root drives the subtree. Each of the
                 // smallest sizes that keep the slew is a knob of its own,
@@ -510,13 +539,10 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
                         if (size != stageCell) lastCells.push_back(size);
                 int tried = 0;
                 for (auto& last : lastCells) {
-                    if (tried >= (count > 0 ? kLastSizes : 1)) break;
+                    if (!fits || tried >= (count > 0 ? kLastSizes : 1)) break;
                     if (count > 0) {
                         Placement placement;
-                        for (size_t j = 1; j < count; ++j) builder_.sites.occupy(setting.placements[j], stageWidth);
-                        bool placed = builder_.placeAt(setting.stages[0], last, placement);
-                        for (size_t j = 1; j < count; ++j) builder_.sites.release(setting.placements[j]);
-                        if (!placed) continue;
+                        if (!builder_.placeAt(setting.stages[0], last, placement)) continue;
                         setting.cells[0] = last;
                         setting.placements[0] = placement;
                     }
@@ -539,6 +565,8 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
                     knob.cap = trialTiming[0].wireCap + trialTiming[0].pinCap - baseCap;
                     side.merge.knobs.push_back(knob);
                     side.settings.push_back(setting);
+                }
+                for (auto& placement : own) builder_.sites.release(placement);
                 }
             }
 
@@ -604,27 +632,41 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
     if (sides.size() == 2) {
         // Stages go on one side only, so that two siblings never both grow
         // a chain that the merges above must then make up for.
-        auto plainOnly = [&](const Side& side, std::vector<int>& index) {
-            MergeSide merge = side.merge;
-            merge.knobs.clear();
-            for (size_t k = 0; k < side.settings.size(); ++k)
-                if (side.settings[k].stages.empty()) {
-                    merge.knobs.push_back(side.merge.knobs[k]);
-                    index.push_back(static_cast<int>(k));
-                }
-            return merge;
+        // Chains with low-ratio stages are offered only where the merge is
+        // not met without them.
+        auto decide = [&](bool lowRatio) {
+            auto subset = [&](const Side& side, bool plain, std::vector<int>& index) {
+                MergeSide merge = side.merge;
+                merge.knobs.clear();
+                for (size_t k = 0; k < side.settings.size(); ++k)
+                    if ((!plain || side.settings[k].stages.empty()) && (lowRatio || !side.settings[k].lowRatio)) {
+                        merge.knobs.push_back(side.merge.knobs[k]);
+                        index.push_back(static_cast<int>(k));
+                    }
+                return merge;
+            };
+            std::vector<int> allA, allB, plainA, plainB;
+            MergeSide anyA = subset(sides[0], false, allA), anyB = subset(sides[1], false, allB);
+            MergeSide onlyA = subset(sides[0], true, plainA), onlyB = subset(sides[1], true, plainB);
+            MergeChoice first = balanceMerge(anyA, onlyB, kMergeTolerance, kDelayWeight);
+            MergeChoice second = balanceMerge(onlyA, anyB, kMergeTolerance, kDelayWeight);
+            if (first.knobA >= 0) first.knobA = allA[first.knobA];
+            if (first.knobB >= 0) first.knobB = plainB[first.knobB];
+            if (second.knobA >= 0) second.knobA = plainA[second.knobA];
+            if (second.knobB >= 0) second.knobB = allB[second.knobB];
+            bool takeSecond = second.met != first.met ? second.met
+                              : second.met           ? second.cap + 1e-9 < first.cap
+                                                     : worstResidual(second) < worstResidual(first);
+            MergeChoice choice = takeSecond ? second : first;
+            if (choice.knobA < 0 || choice.knobB < 0) {
+                choice = balanceMerge(anyA, anyB, kMergeTolerance, kDelayWeight);
+                if (choice.knobA >= 0) choice.knobA = allA[choice.knobA];
+                if (choice.knobB >= 0) choice.knobB = allB[choice.knobB];
+            }
+            return choice;
         };
-        std::vector<int> plainA, plainB;
-        MergeSide onlyA = plainOnly(sides[0], plainA), onlyB = plainOnly(sides[1], plainB);
-        MergeChoice first = balanceMerge(sides[0].merge, onlyB, kMergeTolerance, kDelayWeight);
-        MergeChoice second = balanceMerge(onlyA, sides[1].merge, kMergeTolerance, kDelayWeight);
-        if (first.knobB >= 0) first.knobB = plainB[first.knobB];
-        if (second.knobA >= 0) second.knobA = plainA[second.knobA];
-        bool takeSecond = second.met != first.met ? second.met
-                          : second.met           ? second.cap + 1e-9 < first.cap
-                                                 : worstResidual(second) < worstResidual(first);
-        MergeChoice choice = takeSecond ? second : first;
-        if (choice.knobA < 0 || choice.knobB < 0) choice = balanceMerge(sides[0].merge, sides[1].merge, kMergeTolerance, kDelayWeight);
+        MergeChoice choice = decide(false);
+        if (!choice.met && engine_.rules.lowRatioChains) choice = decide(true);
         chosen[0] = choice.knobA;
         chosen[1] = choice.knobB;
         choices.push_back(choice);

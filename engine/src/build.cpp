@@ -120,6 +120,35 @@ Builder::Builder(Engine& engine)
 
 double Builder::stageDelay(int corner) const { return stageDelay_[corner]; }
 
+// Of the buffers with at most twice the stage cell's input capacitance, the
+// one whose delay driving its own kind grows least from the last corner to
+// the first
+const BufferCell& Builder::lowRatioCell() const {
+    const BufferCell& stage = stageCell();
+    const auto& cells = engine_.models.cells;
+    const size_t corners = engine_.models.corners.size();
+    const Layer& layer = problem_.layer(graph_.verticalLayer);
+    double stageInput = cells[0].at(stage.name)->pin(stage.input)->riseCap();
+    const BufferCell* best = &stage;
+    double bestRatio = 1e9;
+    for (auto& buffer : problem_.buffers) {
+        double input = cells[0].at(buffer.name)->pin(buffer.input)->riseCap();
+        if (input > 2 * stageInput) continue;
+        std::vector<double> delay;
+        for (size_t k = 0; k < corners; ++k) {
+            const LibCell* lib = cells[k].at(buffer.name);
+            double load = lib->pin(buffer.input)->riseCap() + 2 * engine_.accessC() + layer.capacitance * 2.4;
+            delay.push_back(combinationalArc(*lib, buffer.input, buffer.output)->cellRise.lookup(30, load));
+        }
+        double ratio = delay.front() / delay.back();
+        if (ratio < bestRatio - 1e-9) {
+            bestRatio = ratio;
+            best = &buffer;
+        }
+    }
+    return *best;
+}
+
 void Builder::markChannels() {
     inChannel_.assign(graph_.nodes.size(), 0);
     for (size_t n = 0; n < graph_.nodes.size(); ++n) {
@@ -606,7 +635,9 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
                 if (path.empty()) continue;
                 double length = 0;
                 for (size_t i = 1; i < path.size(); ++i) length += graph_.distanceAlong(path[i - 1], path[i]);
-                double cost = length + std::fabs(subtrees[a].delay - subtrees[b].delay) / delayPerUm_;
+                double cost = length;
+                if (engine_.rules.pairByDelay)
+                    cost += std::fabs(subtrees[a].delay - subtrees[b].delay) / delayPerUm_;
                 if (cost < bestCost) {
                     bestCost = cost;
                     bestA = a;
@@ -684,7 +715,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
                 if (subtrees[side].staged) continue;
                 subtrees[side].staged = true;
                 double need = side == fast ? std::max(excess, 0.0) : 0.0;
-                int wanted = static_cast<int>(std::ceil(need / stageDelay_[0])) + kSpareStages;
+                int wanted = static_cast<int>(std::ceil(need / stageDelay_[0])) + engine_.rules.spareStages;
                 std::vector<int> roots;
                 for (size_t n = 0; n < count; ++n)
                     if (subtreeOf[n] >= 0 && static_cast<int>(n) != subtrees[side].root && owner[n] < 0) {

@@ -100,6 +100,9 @@ PreviousSolution readPreviousSolution(const std::string& path, const Problem& pr
             checkKey(problem, fields, where);
             previous.predicted[{fields[1], fields[2], fields[3]}] = {parseNumber(fields[4], where),
                                                                      parseNumber(fields[5], where)};
+        } else if (fields[0] == "rule") {
+            if (fields.size() != 5) throw InputError(where + ": record 'rule' takes 4 fields");
+            previous.rule = fields[1] + " " + fields[2] + " " + fields[3] + " " + fields[4];
         } else if (fields[0] == "anchor") {
             if (fields.size() != 7) throw InputError(where + ": record 'anchor' takes 6 fields");
             checkKey(problem, fields, where);

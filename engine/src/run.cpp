@@ -2,9 +2,12 @@
 
 #include <algorithm>
 #include <cmath>
+#include <functional>
 #include <iomanip>
 #include <memory>
 #include <sstream>
+#include <system_error>
+#include <thread>
 
 #include "dome/balance.h"
 #include "dome/build.h"
@@ -121,6 +124,98 @@ std::vector<std::string> missRecords(const Problem& problem, const Predictions& 
     return lines;
 }
 
+std::vector<Rules> allRules() {
+    std::vector<Rules> rules(3);
+    for (size_t k = 1; k < rules.size(); ++k) {
+        rules[k].lowRatioChains = true;
+        rules[k].spareStages = 2;
+        rules[k].maxStages = 20;
+    }
+    rules[2].pairByDelay = false;
+    return rules;
+}
+
+// One candidate trunk with everything that refers to it
+struct Attempt {
+    Rules rules;
+    std::unique_ptr<Graph> graph;
+    std::unique_ptr<Engine> engine;
+    std::unique_ptr<Builder> builder;
+    std::unique_ptr<Trunk> trunk;
+    std::unique_ptr<Balancer> initial, again;
+    Evaluation evaluation;
+    Predictions model;  // latencies before the anchors' correction
+    double spread = 0, cap = 0;
+    std::ostringstream log;
+    std::exception_ptr error;
+
+    Balancer& balancer() { return again ? *again : *initial; }
+};
+
+void build(Attempt& attempt, const Problem& problem, const Models& models, const Anchors& anchors) {
+    std::ostringstream& log = attempt.log;
+    attempt.graph = std::make_unique<Graph>(buildGraph(problem));
+    Graph& graph = *attempt.graph;
+    attempt.engine = std::make_unique<Engine>(problem, models, graph);
+    Engine& engine = *attempt.engine;
+    engine.rules = attempt.rules;
+    attempt.builder = std::make_unique<Builder>(engine);
+    Builder& builder = *attempt.builder;
+    attempt.trunk = std::make_unique<Trunk>(builder.start());
+    Trunk& trunk = *attempt.trunk;
+
+    // Shared trees, mux output nets first, each balanced as soon as it is
+    // built so that the trees above see the latency behind the mux. That
+    // first balance ignores the timer's corrections, so every round draws the
+    // same topology and the anchors of one round still describe the next.
+    static const Anchors none;
+    attempt.initial = std::make_unique<Balancer>(engine, builder, trunk, none);
+    Balancer& initial = *attempt.initial;
+    std::vector<int> built;
+    for (int net : builder.order()) {
+        int t = builder.addTree(trunk, net, log);
+        log << "tree " << problem.nets[net].name << ": " << trunk.trees[t].nodes.size() << " nodes, trunk "
+            << initial.trunkCap() << " fF before balance\n";
+        initial.balanceTree(t, log);
+        built.push_back(t);
+
+        // Arrival at every buffer and load after the first balance
+        const Tree& tree = trunk.trees[t];
+        std::string pin = tree.sourceMux >= 0 ? problem.muxes[tree.sourceMux].inputByClock.begin()->second : "";
+        double slew = tree.sourceMux >= 0 ? 30 : problem.inputSlew(problem.nets[tree.net].driver);
+        std::vector<TreeTiming> timing;
+        for (size_t k = 0; k < problem.corners.size(); ++k)
+            timing.push_back(engine.time(tree, static_cast<int>(k), 0, 0, slew, slew, pin));
+        for (size_t i = 1; i < tree.nodes.size(); ++i) {
+            const TreeNode& n = tree.nodes[i];
+            if (n.buffer.empty() && n.sink < 0 && n.mux < 0) continue;
+            const Node& at = graph.nodes[n.node];
+            log << "arrival " << problem.nets[tree.net].name << " " << at.x << " " << at.y << " ";
+            if (n.sink >= 0) log << problem.sinks[n.sink].name;
+            else if (n.mux >= 0) log << problem.muxes[n.mux].instance << "/" << n.pin;
+            else log << n.buffer << (n.stage ? " stage" : "");
+            for (size_t k = 0; k < timing.size(); ++k)
+                log << " " << problem.corners[k] << " " << timing[k].rise[i] << " slew " << timing[k].riseSlew[i];
+            log << "\n";
+        }
+    }
+
+    // The timer's corrections move only the merges they put off balance.
+    if (!anchors.empty()) {
+        attempt.again = std::make_unique<Balancer>(engine, builder, trunk, anchors);
+        log << "balance again with the timer's corrections\n";
+        for (int t : built) attempt.again->balanceTree(t, log, true);
+    }
+
+    attempt.evaluation = evaluate(engine, trunk);
+    attempt.model = attempt.evaluation.predictions;
+    for (auto& entry : attempt.evaluation.predictions)
+        entry.second.rise = corrected(anchors, std::get<0>(entry.first), std::get<1>(entry.first),
+                                      std::get<2>(entry.first), entry.second.rise);
+    attempt.spread = worstSpread(problem, attempt.evaluation.predictions);
+    attempt.cap = attempt.evaluation.wireCap + attempt.evaluation.pinCap;
+}
+
 }  // namespace
 
 RunResult run(const RunRequest& request, std::ostream& log) {
@@ -135,9 +230,10 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     // Closed loop: the timer's latency of the previous round against the
     // engine's own model of it
     Anchors anchors;
+    PreviousSolution previous;
     int round = 0;
     if (!request.correctionPath.empty()) {
-        PreviousSolution previous = readPreviousSolution(request.previousPath, problem);
+        previous = readPreviousSolution(request.previousPath, problem);
         Correction correction = readCorrection(request.correctionPath, problem);
         round = previous.round + 1;
         for (auto& reach : problem.reaches)
@@ -169,77 +265,117 @@ RunResult run(const RunRequest& request, std::ostream& log) {
                 int sink = static_cast<int>(problem.sink(reach.sink) - problem.sinks.data());
                 anchors[{sink, reach.mode, static_cast<int>(k)}] = anchor;
             }
-        log << "round " << round << " from correction of round " << correction.round << "\n";
+        log << "round " << round << " from correction of round " << correction.round;
+        if (!previous.rule.empty()) log << ", whose trunk was built under rule " << previous.rule;
+        log << "\n";
     }
 
     RunResult result;
     if (request.checkOnly) return result;
 
-    // Shared trees, mux output nets first, each balanced as soon as it is
-    // built so that the trees above see the latency behind the mux. That
-    // first balance ignores the timer's corrections, so every round draws the
-    // same topology and the anchors of one round still describe the next.
-    Graph graph = buildGraph(problem);
-    Engine engine(problem, models, graph);
-    Builder builder(engine);
-    Trunk trunk = builder.start();
-    const Anchors none;
-    Balancer initial(engine, builder, trunk, none);
-    std::vector<int> built;
-    for (int net : builder.order()) {
-        int t = builder.addTree(trunk, net, log);
-        log << "tree " << problem.nets[net].name << ": " << trunk.trees[t].nodes.size() << " nodes, trunk "
-            << initial.trunkCap() << " fF before balance\n";
-        initial.balanceTree(t, log);
-        built.push_back(t);
-
-        // Arrival at every buffer and load after the first balance
-        const Tree& tree = trunk.trees[t];
-        std::string pin = tree.sourceMux >= 0 ? problem.muxes[tree.sourceMux].inputByClock.begin()->second : "";
-        double slew = tree.sourceMux >= 0 ? 30 : problem.inputSlew(problem.nets[tree.net].driver);
-        std::vector<TreeTiming> timing;
-        for (size_t k = 0; k < problem.corners.size(); ++k)
-            timing.push_back(engine.time(tree, static_cast<int>(k), 0, 0, slew, slew, pin));
-        for (size_t i = 1; i < tree.nodes.size(); ++i) {
-            const TreeNode& n = tree.nodes[i];
-            if (n.buffer.empty() && n.sink < 0 && n.mux < 0) continue;
-            const Node& at = graph.nodes[n.node];
-            log << "arrival " << problem.nets[tree.net].name << " " << at.x << " " << at.y << " ";
-            if (n.sink >= 0) log << problem.sinks[n.sink].name;
-            else if (n.mux >= 0) log << problem.muxes[n.mux].instance << "/" << n.pin;
-            else log << n.buffer << (n.stage ? " stage" : "");
-            for (size_t k = 0; k < timing.size(); ++k)
-                log << " " << problem.corners[k] << " " << timing[k].rise[i] << " slew " << timing[k].riseSlew[i];
-            log << "\n";
+    // Candidate trunks. The balance reacts strongly to small changes of the
+    // construction rules, and no one set of rules wins on every problem, so
+    // each round builds one trunk under each set side by side.
+    std::vector<std::unique_ptr<Attempt>> attempts;
+    for (auto& rules : allRules()) {
+        attempts.push_back(std::make_unique<Attempt>());
+        attempts.back()->rules = rules;
+    }
+    auto attemptBuild = [&problem, &models, &anchors](Attempt& attempt) {
+        try {
+            build(attempt, problem, models, anchors);
+        } catch (...) {
+            attempt.error = std::current_exception();
         }
+    };
+    // A thread that cannot start leaves its candidate to this one.
+    std::vector<std::thread> threads;
+    size_t started = 0;
+    try {
+        for (; started < attempts.size(); ++started)
+            threads.emplace_back(attemptBuild, std::ref(*attempts[started]));
+    } catch (const std::system_error&) {
+        log << "only " << started << " threads started, the other candidates are built in turn\n";
+    }
+    for (size_t k = started; k < attempts.size(); ++k) attemptBuild(*attempts[k]);
+    for (auto& thread : threads) thread.join();
+
+    // A trunk within the planned slew first, then one that meets the stop
+    // spread, the lightest of those; where none meets it, the smallest spread
+    auto slewMet = [](const Attempt& a) { return a.evaluation.worstSlew <= a.engine->slewTarget + 1e-9; };
+    auto spreadMet = [](const Attempt& a) { return a.spread <= kStopSpread + 1e-9; };
+    Attempt* kept = nullptr;
+    Attempt* previousSet = nullptr;
+    for (auto& attempt : attempts) {
+        if (attempt->error) {
+            try {
+                std::rethrow_exception(attempt->error);
+            } catch (const NoSolution& error) {
+                log << "rule " << attempt->rules.name() << ": no solution, " << error.what() << "\n";
+                continue;
+            }
+        }
+        Attempt& a = *attempt;
+        log << "rule " << a.rules.name() << ": worst spread " << a.spread << " ps, trunk " << a.cap
+            << " fF, worst slew " << a.evaluation.worstSlew << " ps\n";
+        if (a.rules.name() == previous.rule) previousSet = &a;
+        if (!kept) {
+            kept = &a;
+            continue;
+        }
+        Attempt& b = *kept;
+        bool better = slewMet(a) != slewMet(b)     ? slewMet(a)
+                      : spreadMet(a) != spreadMet(b) ? spreadMet(a)
+                      : spreadMet(a)                 ? a.cap < b.cap - 1e-9
+                                                     : a.spread < b.spread - 1e-9;
+        if (better) kept = &a;
     }
 
-    // The timer's corrections move only the merges they put off balance.
-    Balancer again(engine, builder, trunk, anchors);
-    Balancer& balancer = anchors.empty() ? initial : again;
-    if (!anchors.empty()) {
-        log << "balance again with the timer's corrections\n";
-        for (int t : built) again.balanceTree(t, log, true);
+    // A later round stays with the previous round's rules unless they miss
+    // and another set meets both the slew and the stop spread. The anchors
+    // were measured on that trunk, and a change of topology would otherwise
+    // pass for the sensitivity of a knob.
+    bool changed = false;
+    if (previousSet && previousSet != kept) {
+        if (slewMet(*previousSet) && spreadMet(*previousSet)) kept = previousSet;
+        else if (!slewMet(*kept) || !spreadMet(*kept)) kept = previousSet;
+        else changed = true;
     }
+    if (!kept) std::rethrow_exception(attempts.front()->error);
+    log << "rule " << kept->rules.name() << " kept\n";
+    if (changed) log << "kept rules changed from " << previous.rule << "\n";
+    log << kept->log.str();
 
-    Evaluation evaluation = evaluate(engine, trunk);
-    for (auto& entry : evaluation.predictions)
-        entry.second.rise = corrected(anchors, std::get<0>(entry.first), std::get<1>(entry.first),
-                                      std::get<2>(entry.first), entry.second.rise);
-    log << "worst spread " << worstSpread(problem, evaluation.predictions) << " ps, trunk "
-        << evaluation.wireCap + evaluation.pinCap << " fF\n";
+    Engine& engine = *kept->engine;
+    Trunk& trunk = *kept->trunk;
+    Balancer& balancer = kept->balancer();
+    Evaluation& evaluation = kept->evaluation;
+    log << "worst spread " << kept->spread << " ps, trunk " << kept->cap << " fF\n";
     if (evaluation.worstSlew > engine.slewTarget)
         log << "warning: predicted slew " << evaluation.worstSlew << " ps exceeds the planned " << engine.slewTarget
             << " ps\n";
 
     SolutionExtras extras;
     extras.round = round;
+    extras.records.push_back("rule " + kept->rules.name());
     for (auto& line : spreadLines(problem, evaluation.predictions, nullptr)) log << "spread " << line << "\n";
+    // After a change of rules the anchors restart on the new trunk, so the
+    // next round sees no model movement and keeps each gain as it was.
     for (auto& entry : anchors) {
+        Anchor anchor = entry.second;
+        if (changed) {
+            auto key = std::make_tuple(std::get<0>(entry.first), std::get<1>(entry.first), std::get<2>(entry.first));
+            auto model = kept->model.find(key);
+            auto predicted = evaluation.predictions.find(key);
+            if (model != kept->model.end() && predicted != evaluation.predictions.end()) {
+                anchor.model = model->second.rise;
+                anchor.measured = predicted->second.rise;
+            }
+        }
         std::ostringstream record;
         record << "anchor " << problem.sinks[std::get<0>(entry.first)].name << " " << std::get<1>(entry.first) << " "
                << problem.corners[std::get<2>(entry.first)] << " " << std::fixed << std::setprecision(3)
-               << entry.second.model << " " << entry.second.measured << " " << entry.second.gain;
+               << anchor.model << " " << anchor.measured << " " << anchor.gain;
         extras.records.push_back(record.str());
     }
     for (auto& line : trunkRecords(engine, trunk, evaluation)) {

@@ -79,6 +79,11 @@ Models loadModels(const Problem& problem) {
     return models;
 }
 
+std::string Rules::name() const {
+    return std::string(pairByDelay ? "delay" : "wire") + (lowRatioChains ? " lowratio " : " plain ") +
+           std::to_string(spareStages) + " " + std::to_string(maxStages);
+}
+
 Engine::Engine(const Problem& problem_, const Models& models_, Graph& graph_)
     : problem(problem_), models(models_), graph(graph_) {
     slewTarget = 0.9 * problem.slewLimit;

@@ -110,7 +110,7 @@ proc load_solution {path} {
     global S
     array unset S
     array set S {unknown {} header {} units {} round {} cells {} nets {} loads {} wires {} vias {} predicts {} summary {} order {}
-        misses {} trunk {} slews {}}
+        misses {} trunk {} slews {} rule {}}
     set first 1
     foreach record [records $path] {
         lassign $record line tokens
@@ -152,6 +152,13 @@ proc load_solution {path} {
             miss { lappend S(misses) [list $line {*}$fields] }
             trunk { lappend S(trunk) [list $line {*}$fields] }
             inslew { lappend S(slews) [list $line {*}$fields] }
+            rule {
+                if {[llength $fields] != 4 || [lindex $fields 0] ni {delay wire} || [lindex $fields 1] ni {plain lowratio}
+                    || ![string is integer -strict [lindex $fields 2]] || ![string is integer -strict [lindex $fields 3]]} {
+                    lappend S(problems) "line $line: rule record not in the format"
+                }
+                set S(rule) $fields
+            }
             default { lappend S(unknown) "line $line: [lindex $tokens 0]" }
         }
     }
@@ -1185,6 +1192,8 @@ switch -- $command {
         set bad {}
         foreach item [lrange $S(unknown) 0 4] { lappend bad "record not in the format: $item" }
         if {[llength $S(unknown)] > 5} { lappend bad "... [expr {[llength $S(unknown)] - 5}] more records not in the format" }
+        if {[info exists S(problems)]} { lappend bad {*}$S(problems) }
+        if {$S(rule) eq ""} { lappend bad "no rule record" }
         lassign $S(summary) key_wire wirecap key_pin pincap key_buffers buffers
         if {$key_wire ne "wirecap" || $key_pin ne "pincap" || $key_buffers ne "buffers"} {
             lappend bad "summary '$S(summary)' is not 'wirecap W pincap P buffers N'"

@@ -459,3 +459,305 @@ test_clock_summary_records() {
     done
     [[ -z $why ]]
 }
+
+# Candidate trunks and their rule sets
+
+rule_sets=("delay plain 4 10" "delay lowratio 2 20" "wire lowratio 2 20")
+
+# logged_dir CASE: sets $dir to a folder with the case solved once in this
+# run with its log, and $status to the exit status there
+declare -A logged logged_status
+logged_dir() {
+    local name=$1 saved=$why
+    if [[ ${missable[$name]:-} == ok && -s $scratch/solve_missable/$name/engine.log ]]; then
+        dir=$scratch/solve_missable/$name
+        status=${missable_status[$name]}
+        return 0
+    fi
+    dir=$scratch/candidates/$name
+    if [[ -z ${logged[$name]:-} ]]; then
+        why=""
+        if solve_missable "$name" "$dir"; then logged[$name]=ok; else logged[$name]=$why; fi
+        logged_status[$name]=${status:-}
+        why=$saved
+    fi
+    status=${logged_status[$name]}
+    if [[ ${logged[$name]} != ok ]]; then
+        note "$name: ${logged[$name]}"
+        return 1
+    fi
+}
+
+# candidate_lines LOG: one line per candidate (set, spread, trunk, slew) and
+# per kept line, and an unparsed line for any other rule line
+candidate_lines() {
+    awk 'function number(x) { return x ~ /^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$/ }
+        $1 != "rule" { next }
+        NF == 6 && $6 == "kept" { print "kept", $2, $3, $4, $5; next }
+        NF == 16 && $5 ~ /^[0-9]+:$/ && $6 == "worst" && $7 == "spread" && number($8) && $9 == "ps," &&
+            $10 == "trunk" && number($11) && $12 == "fF," && $13 == "worst" && $14 == "slew" && number($15) && $16 == "ps" {
+            print "candidate", $2, $3, $4, substr($5, 1, length($5) - 1), $8, $11, $15
+            next
+        }
+        { print "unparsed", "line " NR ": " $0 }' "$1"
+}
+
+is_rule_set() {
+    local set
+    for set in "${rule_sets[@]}"; do [[ $1 == "$set" ]] && return 0; done
+    return 1
+}
+
+# candidates_logged DIR LABEL: one rule record naming a set of the table,
+# and a log that lists every set once and keeps the solution's set
+candidates_logged() {
+    local dir=$1 label=$2 lines line rule set count kept before=$why
+    if [[ ! -s $dir/engine.log ]]; then
+        note "$label: no engine log"
+        return 1
+    fi
+    count=$(awk '$1 == "rule"' "$dir/solution.txt" | wc -l)
+    rule=$(awk '$1 == "rule" { $1 = ""; sub(/^ +/, ""); print; exit }' "$dir/solution.txt")
+    [[ $count -eq 1 ]] || note "$label: $count rule records in the solution"
+    is_rule_set "$rule" || note "$label: rule record '$rule' names no rule set"
+
+    lines=$(candidate_lines "$dir/engine.log")
+    while read -r line; do
+        note "$label: log rule line not understood, $line"
+    done < <(awk '$1 == "unparsed" { $1 = ""; sub(/^ +/, ""); print }' <<<"$lines")
+    for set in "${rule_sets[@]}"; do
+        count=$(awk -v set="$set" '$1 == "candidate" && $2 " " $3 " " $4 " " $5 == set' <<<"$lines" | wc -l)
+        [[ $count -eq 1 ]] || note "$label: $count candidate lines for '$set'"
+    done
+    count=$(awk '$1 == "candidate"' <<<"$lines" | wc -l)
+    [[ $count -eq ${#rule_sets[@]} ]] || note "$label: $count candidate lines, not ${#rule_sets[@]}"
+
+    count=$(awk '$1 == "kept"' <<<"$lines" | wc -l)
+    kept=$(awk '$1 == "kept" { print $2, $3, $4, $5; exit }' <<<"$lines")
+    [[ $count -eq 1 ]] || note "$label: $count kept lines in the log"
+    [[ $kept == "$rule" ]] || note "$label: the log keeps '$kept', the solution names '$rule'"
+    [[ $why == "$before" ]]
+}
+
+# kept_is_written DIR LABEL: the kept candidate's figures are those of the
+# solution (round 0 only, where no anchor moves a prediction)
+kept_is_written() {
+    local dir=$1 label=$2 figures summary written before=$why
+    figures=$(candidate_lines "$dir/engine.log" |
+        awk '$1 == "kept" { kept = $2 " " $3 " " $4 " " $5 }
+             $1 == "candidate" { figure[$2 " " $3 " " $4 " " $5] = $6 " " $7 " " $8 }
+             END { if (kept in figure) print figure[kept] }')
+    if [[ -z $figures ]]; then
+        note "$label: no figures for the kept candidate"
+        return 1
+    fi
+    if ! summary=$(tclsh "$checker" summary "$dir/problem.txt" "$dir/solution.txt" 2>&1); then
+        note "$label: summary failed, $(head -c 160 <<<"$summary")"
+        return 1
+    fi
+
+    # spread from the predictions, trunk from the summary record, slew from
+    # the predictions and the planned buffer and mux input slews
+    written=$(awk -v summary="$summary" '
+        BEGIN {
+            count = split(summary, lines, "\n")
+            for (i = 1; i <= count; i++) {
+                n = split(lines[i], field, " ")
+                for (j = 1; j < n; j++) if (field[j] == "spread") { spreads++; if (field[j + 1] + 0 > spread) spread = field[j + 1] + 0 }
+            }
+        }
+        $1 == "summary" && $2 == "wirecap" && $4 == "pincap" { trunk = $3 + $5; summaries++ }
+        $1 == "predict" && $6 > slew { slew = $6 }
+        $1 == "inslew" && $5 > slew { slew = $5 }
+        END { if (spreads && summaries == 1) print spread, trunk, slew }' "$dir/solution.txt")
+    if [[ -z $written ]]; then
+        note "$label: no spread or summary record to compare with"
+        return 1
+    fi
+    awk -v logged="$figures" -v written="$written" -v label="$label" 'BEGIN {
+        split(logged, a, " "); split(written, b, " "); split("spread trunk slew", name, " ")
+        for (i = 1; i <= 3; i++) {
+            difference = a[i] - b[i]
+            if (difference > 0.02 || difference < -0.02) { printf "%s: kept %s %s, written %s\n", label, name[i], a[i], b[i]; bad = 1 }
+        }
+        exit bad }' >"$dir/kept_written.txt" || note "$(paste -sd';' "$dir/kept_written.txt")"
+    [[ $why == "$before" ]]
+}
+
+# selection_order DIR LABEL: the kept candidate is one that the order picks.
+# A figure within 0.001 of a limit or of the best counts either way, because
+# the log rounds to six digits.
+selection_order() {
+    local dir=$1 label=$2 limit output before=$why
+    limit=$(awk '$1 == "limit" && $2 == "slew" { print $3; exit }' "$dir/problem.txt")
+    if [[ -z $limit ]]; then
+        note "$label: no slew limit in the problem"
+        return 1
+    fi
+    output=$(candidate_lines "$dir/engine.log" | awk -v planned="$(awk -v l="$limit" 'BEGIN { print 0.9 * l }')" -v stop=4 -v eps=0.001 '
+        function pick(slew_limit, spread_limit,   i, within, met, found, best) {
+            for (i = 1; i <= n; i++) if (slew[i] <= slew_limit) within++
+            for (i = 1; i <= n; i++) pool[i] = !within || slew[i] <= slew_limit
+            for (i = 1; i <= n; i++) if (pool[i] && spread[i] <= spread_limit) met++
+            for (i = 1; i <= n; i++) {
+                open[i] = pool[i] && (!met || spread[i] <= spread_limit)
+                key[i] = met ? trunk[i] : spread[i]
+                if (open[i] && (!found || key[i] < best)) { best = key[i]; found = 1 }
+            }
+            for (i = 1; i <= n; i++) if (open[i] && key[i] <= best + eps) allowed[i] = 1
+        }
+        $1 == "candidate" { n++; set[n] = $2 " " $3 " " $4 " " $5; spread[n] = $6 + 0; trunk[n] = $7 + 0; slew[n] = $8 + 0 }
+        $1 == "kept" { kept = $2 " " $3 " " $4 " " $5 }
+        END {
+            for (i = 1; i <= n; i++) if (set[i] == kept) k = i
+            if (n != 3 || !k) { print "no three candidates and a kept one in the log"; exit 1 }
+            pick(planned - eps, stop - eps); pick(planned - eps, stop + eps)
+            pick(planned + eps, stop - eps); pick(planned + eps, stop + eps)
+            if (allowed[k]) exit 0
+            for (i = 1; i <= n; i++) if (allowed[i]) picked = picked (picked == "" ? "" : " or ") set[i]
+            printf "kept %s, the order picks %s (", kept, picked
+            for (i = 1; i <= n; i++) printf "%s%s %.3f ps %.3f fF %.3f ps", (i > 1 ? ", " : ""), set[i], spread[i], trunk[i], slew[i]
+            printf ", planned slew %.1f ps)\n", planned
+            exit 1
+        }')
+    [[ $? -eq 0 ]] || note "$label: $output"
+    [[ $why == "$before" ]]
+}
+
+# Every round-0 solve names one rule set, the one its log keeps, and
+# writes the kept candidate's trunk
+add_test engine candidate_rule_records
+test_candidate_rule_records() {
+    local name dir
+    for name in small_good two_clocks_mux three_clocks one_direction shared_driver_a; do
+        logged_dir "$name" || continue
+        candidates_logged "$dir" "$name" || continue
+        kept_is_written "$dir" "$name"
+    done
+    [[ -z $why ]]
+}
+
+# Within the planned slew first, then the lightest within the stop spread,
+# else the least spread
+add_test engine candidate_selection_order
+test_candidate_selection_order() {
+    local name dir
+    for name in "${solving_cases[@]}"; do
+        logged_dir "$name" || continue
+        selection_order "$dir" "$name"
+    done
+    [[ -z $why ]]
+}
+
+# A correction round builds the three candidates again and may keep another
+# set than its previous solution names. A rule record of the wrong length in
+# the previous solution is bad input.
+add_test engine correction_round_rules
+test_correction_round_rules() {
+    local dir=$scratch/correction_round_rules first kept other set variant record
+    solve_missable shared_driver_a "$dir/round0" || return 1
+    first=$(awk '$1 == "rule" { $1 = ""; sub(/^ +/, ""); print; exit }' "$dir/round0/solution.txt")
+    tclsh "$checker" correction "$dir/round0/solution.txt" 1 "$dir/correction1.txt" \
+        u_left/ck:func:slow:6.6 u_left/ck:func:fast:2.4 u_next/ck:func:slow:6.6 u_next/ck:func:fast:2.4 ||
+        { note "no correction written"; return 1; }
+
+    # round 1 on the real previous solution
+    solve_missable shared_driver_a "$dir/round1" --correction "$dir/correction1.txt" --previous "$dir/round0/solution.txt" || return 1
+    [[ $(awk '$1 == "round" { print $2 }' "$dir/round1/solution.txt") == 1 ]] || note "round 1 solution is not round 1"
+    candidates_logged "$dir/round1" round1 && selection_order "$dir/round1" round1
+    kept=$(awk '$1 == "rule" { $1 = ""; sub(/^ +/, ""); print; exit }' "$dir/round1/solution.txt")
+
+    # previous solution relabelled with a set that neither round keeps
+    for set in "${rule_sets[@]}"; do
+        if [[ $set != "$kept" && $set != "$first" ]]; then
+            other=$set
+            break
+        fi
+    done
+    mkdir -p "$dir/relabelled"
+    cp "$dir/round1/problem.txt" "$dir/relabelled/problem.txt"
+    awk -v set="$other" '$1 == "rule" { $0 = "rule " set } { print }' "$dir/round0/solution.txt" >"$dir/relabelled/previous.txt"
+    if cmp -s "$dir/round0/solution.txt" "$dir/relabelled/previous.txt"; then
+        note "the relabelling changed nothing"
+    elif solve_file "$dir/relabelled" --correction "$dir/correction1.txt" --previous "$dir/relabelled/previous.txt"; then
+        candidates_logged "$dir/relabelled" relabelled
+        [[ $(awk '$1 == "rule" { $1 = ""; sub(/^ +/, ""); print; exit }' "$dir/relabelled/solution.txt") != "$other" ]] ||
+            note "relabelled: the round kept the previous solution's set '$other', so a change of set was not tried"
+    else
+        note "relabelled: a previous solution under '$other' was refused"
+    fi
+
+    # short and long rule records
+    for variant in short long; do
+        case $variant in
+            short) record="rule ${first% *}" ;;
+            long) record="rule $first 4" ;;
+        esac
+        mkdir -p "$dir/$variant"
+        rm -f "$dir/$variant/solution.txt" "$dir/$variant/trunk.spef"
+        awk -v record="$record" '$1 == "rule" { $0 = record } { print }' "$dir/round0/solution.txt" >"$dir/$variant/previous.txt"
+        if cmp -s "$dir/round0/solution.txt" "$dir/$variant/previous.txt"; then
+            note "$variant: the edit changed nothing"
+            continue
+        fi
+        engine_run "$dir/$variant" solve --problem "$dir/round1/problem.txt" --out "$dir/$variant/solution.txt" \
+            --spef "$dir/$variant/trunk.spef" --correction "$dir/correction1.txt" --previous "$dir/$variant/previous.txt" || return 1
+        [[ $status -eq 2 ]] || note "$variant rule record: solve exited $status, expected 2"
+        grep -q '^dome-engine: error:' "$dir/$variant/stderr" || note "$variant rule record: no 'dome-engine: error:' message"
+        [[ -e $dir/$variant/solution.txt ]] && note "$variant rule record: a solution was written"
+        [[ -e $dir/$variant/trunk.spef ]] && note "$variant rule record: a SPEF was written"
+    done
+    [[ -z $why ]]
+}
+
+# A change of rule set restarts the anchors: the round after it sees no
+# model movement, so every gain stays as it was
+add_test engine rule_change_anchors
+test_rule_change_anchors() {
+    local dir=$scratch/rule_change_anchors first second
+    solve_missable shared_driver_a "$dir/round0" || return 1
+    tclsh "$checker" correction "$dir/round0/solution.txt" 1 "$dir/correction1.txt" \
+        u_left/ck:func:slow:6.6 u_left/ck:func:fast:2.4 u_next/ck:func:slow:6.6 u_next/ck:func:fast:2.4 ||
+        { note "no correction written"; return 1; }
+    solve_missable shared_driver_a "$dir/round1" --correction "$dir/correction1.txt" --previous "$dir/round0/solution.txt" || return 1
+    if ! grep -q '^kept rules changed from ' "$dir/round1/engine.log"; then
+        note "round 1 kept the set of round 0, so no change was made to test"
+        return 1
+    fi
+
+    # The timer disagrees again by a few ps, which a gain measured across the
+    # change would take for a knob's sensitivity
+    tclsh "$checker" correction "$dir/round1/solution.txt" 2 "$dir/correction2.txt" \
+        u_left/ck:func:slow:3.0 u_left/ck:func:fast:1.0 u_next/ck:func:slow:3.0 u_next/ck:func:fast:1.0 ||
+        { note "no correction written"; return 1; }
+    solve_missable shared_driver_a "$dir/round2" --correction "$dir/correction2.txt" --previous "$dir/round1/solution.txt" || return 1
+    first=$(awk '$1 == "rule" { $1 = ""; print; exit }' "$dir/round1/solution.txt")
+    second=$(awk '$1 == "rule" { $1 = ""; print; exit }' "$dir/round2/solution.txt")
+    [[ $first == "$second" ]] || note "round 2 changed the set again, from '$first' to '$second'"
+    grep -q '^kept rules changed from ' "$dir/round2/engine.log" && note "round 2 logs a change of set"
+    local gains
+    gains=$(awk 'FNR == 1 { file++ } $1 == "anchor" { key = $2 " " $3 " " $4; if (file == 1) gain[key] = $7; else if (!(key in gain) || gain[key] != $7) print key, gain[key], $7 }' \
+        "$dir/round1/solution.txt" "$dir/round2/solution.txt")
+    [[ -z $gains ]] || note "gains moved across the change: $(head -3 <<<"$gains" | paste -sd';' -)"
+    [[ $(awk '$1 == "anchor"' "$dir/round2/solution.txt" | wc -l) -gt 0 ]] || note "round 2 wrote no anchors"
+    [[ -z $why ]]
+}
+
+# With 600 MB stacks in a 1.5 GB address space the third candidate's thread
+# cannot start. That candidate must be built in turn, and the solution must
+# equal the unconstrained one.
+add_test engine thread_start_failure
+test_thread_start_failure() {
+    local dir=$scratch/thread_start_failure
+    solve_once small_good || return 1
+    mkdir -p "$dir"
+    rm -f "$dir/solution.txt"
+    (ulimit -s 600000 -v 1500000 && exec "$engine" solve --problem "$scratch/solve/small_good/problem.txt" \
+        --out "$dir/solution.txt" --log "$dir/engine.log") >"$dir/stdout" 2>"$dir/stderr"
+    status=$?
+    [[ $status -eq 0 ]] || note "solve exited $status: $(head -c 200 "$dir/stderr")"
+    grep -q 'threads started, the other candidates are built in turn' "$dir/engine.log" 2>/dev/null ||
+        note "every thread started, so the limit tested nothing"
+    cmp -s "$dir/solution.txt" "$scratch/solve/small_good/solution.txt" || note "the solution differs from the unconstrained one"
+    [[ -z $why ]]
+}

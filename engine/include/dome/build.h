@@ -30,6 +30,7 @@ public:
     bool bufferSite(int node, bool nearOutputs = false) const;
     bool placeAt(int node, const std::string& cell, Placement& placement) const;
     const BufferCell& stageCell() const;
+    const BufferCell& lowRatioCell() const;
     // Delay of one stage cell driving the next at each corner (ps)
     double stageDelay(int corner) const;
 
@@ -62,8 +63,6 @@ private:
     double estimateLoadDelay(const Trunk& trunk, const std::string& load) const;
 };
 
-// Stage sites to reserve beyond those a subtree is estimated to need
-constexpr int kSpareStages = 4;
 // Least distance from a buffer drop to a mux pin (um)
 constexpr double kPinClearance = 3.0;
 

@@ -27,6 +27,7 @@ Correction readCorrection(const std::string& path, const Problem& problem);
 // predictions and the anchors they were corrected with.
 struct PreviousSolution {
     int round = 0;
+    std::string rule;  // construction rules of the trunk it holds
     Measurements predicted;
     std::map<std::tuple<std::string, std::string, std::string>, Anchor> anchors;
 };

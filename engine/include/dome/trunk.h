@@ -88,10 +88,20 @@ struct Access {
     int top = 7;
 };
 
+// Construction rules of one candidate trunk
+struct Rules {
+    bool pairByDelay = true;      // pairing cost adds the wire that the difference in needed delay is worth
+    bool lowRatioChains = false;  // low-ratio stage chains where a merge is not met without them
+    int spareStages = 4;          // stage sites reserved beyond the estimated need
+    int maxStages = 10;           // stage sites one side of a merge may use
+    std::string name() const;
+};
+
 struct Engine {
     const Problem& problem;
     const Models& models;
     Graph& graph;
+    Rules rules;
     double slewTarget = 54;  // design slew, below the limit
     double alongR = 0, alongC = 0;    // M3 stub per um
     double acrossR = 0, acrossC = 0;  // M2 stub per um
