@@ -11,14 +11,14 @@ puts "dome: [llength [trunk_nets]] trunk nets held"
 # is kept away from it where the coupling is largest. Along every drawn M7
 # and M8 wire:
 #
-#   own layer        2 tracks either side (the keep-free track and the next),
-#                    so that the nearest signal runs on the third
+#   own layer        3 M7 or 4 M8 tracks either side, so that the nearest
+#                    signal lies beyond the 0.24 um (M7) and 0.32 um (M8)
+#                    over which the extraction rules couple two wires
 #   two layers down  4 tracks either side, M5 only outside 2 um of a
 #                    partition, whose data pins on M5 need the tracks there
 #
-# Wider bands on the own layer, and a band one layer down near partition
-# edges, took the growth lower on the first arrangement but cost the links
-# between routers 10 ps of setup on the reduced one (runs/growth_trace.md).
+# A band one layer down near partition edges cost the links between routers
+# on the reduced arrangement most of 10 ps of setup (runs/growth_trace.md).
 # The splice removes these obstructions with the keep-free ones.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -82,7 +82,7 @@ proc half_width {layer tracks} {
     return [expr {$tracks * [$layer getPitch] + [$layer getWidth] / 2}]
 }
 
-set beside {M7 2 M8 2}
+set beside {M7 3 M8 4}
 set counts {same 0 below 0}
 foreach net [trunk_nets] {
     foreach swire [$net getSWires] {
