@@ -45,7 +45,7 @@ once the steps it needs have passed, so the tests run beside the partition
 hardening, and the baseline, the dome path and the faults run side by side.
 It lists each step with its start and duration (`build/ci/times.tsv`); steps
 expected to fail are in `tests/ci_known_misses.txt` with their reasons. The
-last run from a clean clone took 15 minutes on 15 cores (`runs/ci_time.md`).
+last run from a clean clone took 13 minutes on 15 cores (`runs/ci_time.md`).
 
 A full arrangement is rebuilt from committed files with
 
@@ -63,22 +63,17 @@ the first arrangement are in `runs/release_1.0.md`.
 
 Release 1.0 is recorded in `runs/release_1.0.md` (a fresh clone, dome path at
 commit `d649ca0`). The engine, the front end and the dome path have changed
-since then, and the figures below are not from a release run. The first
-arrangement's come from commit `2f703b0`: the dome path, its measurement and
-the comparison were run in a working copy on the release's start database,
-partition views and frozen baseline, whose stage keys the later commits left
-unchanged (`runs/dome_first_final.md`). `make chip ARR=first` in a clean clone
-of commit `0bb8ffb`, with a copy of the release's build folder, kept every
-earlier stage by its key, ran the dome path and the measurements again, and
-gave the same routed database byte for byte and the same comparison. The
-commits after it added input checks and the `inslew` records to the engine
-and `portslew` records (20 ps at both clock ports) to the problem file, and
-with them the engine draws the same trunk in both kept rounds on the first
-arrangement's problem file. The reduced arrangement's figures come from CI on
-a clean clone of `2f703b0` (`.ci/run`, 24 steps passed, three of them listed
-misses), and CI on a clean clone of `8a51e93` gave the same figures in 889 s
-(25 steps passed, two of them listed misses). There, seven of the eight
-planted faults were caught and F4 is equivalent. Skew is the spread of
+since then, and the figures below are not from a release run. `make chip
+ARR=first` at commit `81f20a7`, with an empty build folder, rebuilt the
+partitions, views, start database and both baselines from committed files and
+gave every figure of the earlier records again (`runs/candidate_trunks.md`).
+The first arrangement's dome figures come from commit `c647db4`: the dome
+path, its measurement and the comparison were run in a working copy on that
+start database, views and baseline, whose stage keys the later commits left
+unchanged (`runs/candidate_trunks.md`, run B). The reduced arrangement's
+figures come from CI on a clean clone of `c647db4` (`.ci/run`, 25 steps
+passed, two of them listed misses, 770 s, `runs/ci_time.md`), where seven of
+the eight planted faults were caught and F4 is equivalent. Skew is the spread of
 propagated rising latency plus partition insertion, no derate, over every
 partition clock pin of a clock.
 Setup and hold are partition to partition through the top, timed flat with
@@ -90,42 +85,43 @@ partition's routed M5 and M6 beneath the trunk (`runs/partition_metal.md`).
 Unedited reruns of both baselines gave identical figures, flat timing
 included, so the noise allowance is zero.
 
-### First arrangement (`runs/dome_first_final.md`)
+### First arrangement (`runs/candidate_trunks.md`, run B)
 
 | bar | baseline (stock tree) | dome-cts | met |
 |---|---|---|---|
-| clk_noc skew, func, slow / fast | 98.06 / 39.58 ps | 6.01 / 4.75 ps | yes |
-| clk_noc skew, sync, slow / fast | 98.06 / 43.36 ps | 6.32 / 7.42 ps | yes |
-| clk_spm skew, func, slow / fast | 16.31 / 7.23 ps | 0.96 / 0.19 ps | yes |
+| clk_noc skew, func, slow / fast | 98.06 / 39.58 ps | 7.17 / 6.96 ps | yes |
+| clk_noc skew, sync, slow / fast | 98.06 / 43.36 ps | 7.17 / 6.96 ps | yes |
+| clk_spm skew, func, slow / fast | 16.31 / 7.23 ps | 2.28 / 2.52 ps | yes |
 | trunk max-slew violations, slow / fast | 6 / 4 | 0 / 0 | yes |
 | trunk max-capacitance violations | 0 | 0 | yes |
-| trunk capacitance at slow (wire + pins) | 261.4 fF | 278.7 fF (limit 235.3) | no |
-| setup WNS flat, slow / fast | +160.1 / +565.2 ps | +200.2 / +568.8 ps | yes |
-| hold WNS flat, slow / fast | +90.4 / +39.6 ps | +86.0 / +35.3 ps | no (no violation) |
+| trunk capacitance at slow (wire + pins) | 261.4 fF | 244.5 fF (limit 235.3) | no |
+| setup WNS flat, slow / fast | +160.1 / +565.2 ps | +198.6 / +567.2 ps | yes |
+| hold WNS flat, slow / fast | +90.4 / +39.6 ps | +94.2 / +43.3 ps | yes |
 | routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | yes |
-| KLayout deck, wiring rules, markers | 347,524 | 347,976 (386 new on the trunk) | no |
+| KLayout deck, wiring rules, markers | 347,524 | not run on this trunk | open |
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | yes |
 | netlist equal to the start netlist | proved | proved | yes |
-| tool run time | | 608 s, 8 rounds | yes (aim 20 min) |
+| tool run time | | 874 s, 8 rounds | yes (aim 20 min) |
 
 The chip holds 121,131 cells as placed (six routers of 15,402 cells, three
 scratchpads of 9,402, 513 top cells), routers placed N, MX and MY
 (`runs/start_first.md`, `runs/partitions.md`). The trunk is one shared tree
-per clock source. The network clock's tree, the mux tree included, holds 44
-buffers and 2,290 um of M7 and M8 (`runs/dome_first_final.png`). The routed
-growth of the spread over the tool's prediction is at most 2.71 ps, within
-the budget's 3 ps (`runs/growth_trace.md`).
+per clock source, and every round of the tool kept the candidate whose merges
+pair by wire. The network clock's tree, the mux tree included, holds 48
+buffers and 1,893 um of M7 and M8 (`runs/trunk_latency.png`, drawn from the
+same trunk). The routed growth of the spread over the tool's prediction is at
+most 2.02 ps, within the budget's 3 ps.
 
 ### Reduced arrangement (CI)
 
 | bar | baseline | dome-cts | met |
 |---|---|---|---|
-| clk_noc skew, func, slow / fast | 54.66 / 28.46 ps | 1.78 / 3.89 ps | yes |
-| clk_noc skew, sync, slow / fast | 71.37 / 32.44 ps | 3.47 / 3.89 ps | yes |
+| clk_noc skew, func, slow / fast | 54.66 / 28.46 ps | 0.16 / 1.83 ps | yes |
+| clk_noc skew, sync, slow / fast | 71.37 / 32.44 ps | 3.83 / 2.70 ps | yes |
 | trunk max-slew violations, slow / fast | 2 / 0 | 0 / 0 | yes |
-| trunk capacitance at slow | 35.4 fF | 53.0 fF (limit 31.8) | no |
-| setup WNS flat, slow / fast | +385.3 / +710.8 ps | +387.1 / +711.5 ps | yes |
-| hold WNS flat, slow / fast | +111.6 / +48.5 ps | +118.8 / +60.0 ps | yes |
+| trunk capacitance at slow | 35.4 fF | 52.9 fF (limit 31.8) | no |
+| setup WNS flat, slow / fast | +385.3 / +710.8 ps | +387.8 / +712.1 ps | yes |
+| hold WNS flat, slow / fast | +111.6 / +48.5 ps | +114.1 / +54.8 ps | yes |
 | routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | yes |
 | global route overflow / usage | 0 / 0.32% | 0 / 0.32% | yes |
 | netlist equal to the start netlist | proved | proved | yes |
@@ -134,54 +130,35 @@ the budget's 3 ps (`runs/growth_trace.md`).
 
 Missed bars and failing checks:
 
-1. Trunk capacitance on the first arrangement: 278.7 fF against a limit of
-   235.3 fF (baseline 261.4 fF), and on the reduced one 53.0 fF against
+1. Trunk capacitance on the first arrangement: 244.5 fF against a limit of
+   235.3 fF (baseline 261.4 fF), and on the reduced one 52.9 fF against
    31.8 fF. The scratchpads' clock pins lie nearest the port and have 69 ps
    (slow) and 40 ps (fast) less insertion than a router, a ratio of 1.72,
    while a delay stage adds about 2.0 times as much at slow. Their padding of
-   about 250 ps therefore needs low-ratio delay from wire, and the tree gets
-   it by reaching them the long way round through the channel between the
-   router rows, with runs of spare stage sites at every merge. Without those
-   runs the engine draws the tree the plan asks for at 228 fF, but leaves
-   17 ps of spread (`runs/balance_knobs.md`). Attempts: private branches
-   per sink (335.7 fF), the shared tree (267.2 fF on the earlier grid, 287.7
-   fF at release 1.0), buffering for speed with fewer spare sites (230.7 fF
-   in the engine, mux merge missed at both corners), seven variants of the
-   stage-site runs (228 to 257 fF in the engine, 11 to 26 ps of spread), and
-   a new route with a resized repeater as one knob (278.7 fF, kept). The
-   tree also carries far more latency than the die needs: the mux input,
-   with about 394 ps at slow behind it, sets the target and is reached over
-   392 um of track where 216 um would do, so the tree reaches its routers
-   near 700 ps (insertion included) where about 500 ps would do, and draws
-   2,417 um of wire against about 1,260 um for a Steiner tree over the same
-   pins (`runs/trunk_latency.md`). Ten engine variants aimed at that (mux
-   tree buffered for latency or merged next to the mux, pairing by distance,
-   low-ratio stage chains, a latency term in the merge cost) drew 229 to
-   277 fF, but the ones under 240 fF left 4.8 to 9.9 ps of spread in the
-   engine, and the three routed gave 274.2, 278.3 and 245.9 fF.
-2. Flat hold slack on the first arrangement is 4.3 ps below the baseline's at
-   slow and 4.4 ps at fast (no violation). The worst pairs are router to
-   scratchpad links, whose capture clock a balanced trunk delivers together
-   with the launch clock, while the baseline's tree clocks those scratchpads
-   8 to 14 ps early. The 5% derate also takes its share of the roughly
-   500 ps of latency that two partitions do not share
-   (`runs/dome_first_final.md`). Over three routed trunks the hold slack at
-   fast followed the trunk's latency to the routers by about 0.2 ps per ps
-   (+38.1 ps at 256.6 ps, +33.1 ps at 280.3 ps), so the baseline's figure
-   needs the trunk about 20 ps faster at fast, which only the engine
-   variants of item 1 that miss their spread reach. A routed trunk whose
-   merges pair by distance alone, so that each scratchpad shares trunk with
-   its neighbouring router, met hold at both corners (+97.3 / +44.7 ps) with
-   245.9 fF, but missed setup at fast by 0.34 ps, grew 4.49 ps from its
-   prediction, and took the tool 42 minutes, so it was not kept
-   (`runs/trunk_latency.md`).
-3. IR drop at the top misses its 2% share: 4.06% on VDD at slow and 3.65% at
+   about 250 ps therefore needs low-ratio delay from wire or low-ratio stage
+   chains. The tree also carries more latency than the die needs: the mux
+   input, with about 394 ps at slow behind it, sets the target, so the tree
+   reaches its routers near 690 ps (insertion included) where about 500 ps
+   would do, and the detours and stages that make up the difference cost
+   wire (`runs/trunk_latency.md`). Attempts: private branches per sink
+   (335.7 fF), the shared tree (267.2 fF on the earlier grid, 287.7 fF at
+   release 1.0), buffering for speed with fewer spare sites (230.7 fF in the
+   engine, mux merge missed at both corners), seven variants of the
+   stage-site runs (228 to 257 fF in the engine, 11 to 26 ps of spread), a
+   new route with a resized repeater as one knob (278.7 fF), ten engine
+   variants aimed at the latency (229 to 277 fF, those under 240 fF with 4.8
+   to 9.9 ps of spread in the engine), and the best of three candidate
+   trunks in every round, which keeps the one whose merges pair by wire
+   (236.2 fF in round 0, 244.5 fF routed, kept). The kept tree draws 1,893 um
+   of M7 and M8 for the network clock against about 1,260 um for a Steiner
+   tree over the same pins (`runs/candidate_trunks.md`).
+2. IR drop at the top misses its 2% share: 4.06% on VDD at slow and 3.65% at
    fast on both paths at release 1.0, after the top grid was reworked (10.5%
    before). Every partition copy stays within 5% with its master's drop
    added, and the masters drop at most 1.02% against 3% (`runs/ir_drop.md`).
    The reduced top, with two bumps a net at the 50 um pitch, reads 5.2% and
    10.7% and is for information. It was not run again on the present trunk.
-4. DRC with the kit's KLayout deck, wiring rules M1 to V9 only: the dome top
+3. DRC with the kit's KLayout deck, wiring rules M1 to V9 only: the dome top
    has 347,976 markers against the baseline's 347,524, 386 of them new on
    trunk nets (`make drc`, `runs/drc_full.md`). The one marker that the
    trunk's drawing caused, a turned M3 patch at the clock mux output
@@ -195,23 +172,22 @@ Missed bars and failing checks:
    signoff's routing check pass on both tops. The deck's latch-up and two V1 rules do not finish within the hour and are
    left out, and on the tops the partitions are drawn from M4 up with a 2 um
    band of M1 to M3.
-5. The CI step `compare` is a listed miss for the capacitance bar on the
+4. The CI step `compare` is a listed miss for the capacitance bar on the
    reduced arrangement, and `engine-unit` for `end_to_end_sibling` (6.4 ps
    after the sibling correction, exit 4) (`tests/ci_known_misses.txt`).
-6. Engine tests listed as misses (`tests/known_misses.txt`): four `solve_*`
-   tests whose cases leave a spread over the 4 ps stop (6.9 to 12.8 ps), so
-   the engine exits 4, and `trunk_input_slew`, because the engine plans five
-   trunk buffer inputs over 54 ps on three of its small test cases (up to
-   61.8 ps on `mixed_sizes`); on the first arrangement every planned input is
-   within the 46.8 ps that the dome path's limit gives. The balance raises
-   them: it times each setting at a merge with the other side as it is, and
-   two settings that each keep the slew can break it together on the net
-   that the two sides share. Checking the pair on the whole tree fixed the
-   test but was reverted for its effect on the first arrangement (item 8).
+5. Engine tests listed as misses (`tests/known_misses.txt`): three `solve_*`
+   tests whose cases keep a spread over the 4 ps stop (4.4 to 10.3 ps with
+   the best of the three candidate trunks), so the engine exits 4, and
+   `shared_delay_stages`. On its `low_group` case the trunk paired by delay
+   plans one buffer input at 54.06 ps, 0.06 ps over the planned slew, so the
+   trunk paired by wire is kept (1.3 ps, 179.6 fF against 3.5 ps, 168.5 fF),
+   and that trunk splits the three low sinks over 35 buffers instead of
+   giving them one chain (review items R23 and R24 in
+   `doc/design_review.rst`).
 
 Parts not built:
 
-7. The incremental mode (kept trunk above changed branches, isolating buffers,
+6. The incremental mode (kept trunk above changed branches, isolating buffers,
    replay with per-view checksums onto a re-hardened start database with the
    old trunk's sites and tracks reserved) and the second arrangement with its
    netlist drop, so review items R5 (incremental part), R7, R14 and R20 have
@@ -219,50 +195,53 @@ Parts not built:
 
 Weaknesses and unchecked items:
 
-8. The closed loop settles near 6 ps on the first arrangement and does not
-   reach its 4 ps stop, so the tool exits 4 there. In round 0 of the run in
-   `runs/balance_knobs.md` the engine's own timing was 4 to 23 ps slower than
-   the timer, by different amounts per pin, which the next round corrects.
-   The engine's balance also reacts strongly to small changes of its
-   buffering: one that should have been neutral moved its own spread from
-   8.2 to 55.8 ps (`runs/balance_knobs.md`). Chains of `BUFx8` stages beside
-   the `BUFx2` ones let the loop meet its stop in round 1 (3.66 ps, 247 s),
-   but the routed skew then grew by up to 6.86 ps, to 8.56 ps, so they were
-   not kept. A check of each merge's pair of settings on the whole tree,
-   which fixes the slew planned on `shared_driver_a`, kept the loop from
-   settling there (10.67 ps routed) and was reverted
-   (`runs/trunk_latency.md`).
-9. OpenSTA 26Q2 merges the slew of the clock mux's select pins into its
+7. The closed loop does not reach its 4 ps stop on the first arrangement, so
+   the tool exits 4 there. With three candidates it ran to its round limit,
+   kept round 4 (7.18 ps) and ended at 28.86 ps in round 7, and the routed
+   skew still met 10 ps (7.17 ps) with 2.02 ps of growth. A round takes about
+   110 s with three candidates, so the tool's 874 s leaves less room under
+   the 20 minute aim than the 357 s of one candidate did
+   (`runs/candidate_trunks.md`). The engine's balance reacts strongly to
+   small changes of its buffering: one that should have been neutral moved
+   its own spread from 8.2 to 55.8 ps (`runs/balance_knobs.md`). Chains of
+   `BUFx8` stages beside the `BUFx2` ones let an earlier loop meet its stop
+   in round 1 (3.66 ps), but the routed skew then grew by up to 6.86 ps, and
+   a check of each merge's pair of settings on the whole tree kept the loop
+   from settling (`runs/trunk_latency.md`).
+8. OpenSTA 26Q2 merges the slew of the clock mux's select pins into its
    output although case analysis holds them. The tool's timer disables those
    arcs and the dome path puts a buffer beside each select pin
    (`runs/growth_trace.md`). The baseline keeps its unbuffered selects, and
    the SDC was left unchanged.
-10. The keep-out that holds signal routing two tracks away from the trunk on
-    its own layer costs top-level routing room. A wider one took the growth
-    to 1.0 ps but cost the reduced chip's router links 10 ps of setup.
-11. The partition models are 16 to 27 ps optimistic on hold and 26 to 62 ps on
+9. The keep-out that holds signal routing three M7 or four M8 tracks away
+   from the trunk on its own layer costs top-level routing room. It took the
+   first arrangement's growth from 4.49 to 2.02 ps, and the reduced chip's
+   flat setup stayed above its baseline's (+387.8 against +385.3 ps at slow).
+   A band one layer down at partition edges cost the reduced chip's router
+   links most of 10 ps of setup and is not used (`runs/growth_trace.md`).
+10. The partition models are 16 to 27 ps optimistic on hold and 26 to 62 ps on
     setup against flat timing, and `write_timing_model` leaves the
     clock-to-output arcs up to 5.0 ps early. The bars read flat timing, but
     the repair steps of both paths still see the models.
-12. Flat timing shows misses inside the partitions that the bars leave out: a
+11. Flat timing shows misses inside the partitions that the bars leave out: a
     16.4 ps setup miss at slow on the first baseline, and a 44.2 ps removal
     miss inside the reduced scratchpad from its reset synchronizer in sync
     mode (`runs/flat_timing.md`).
-13. OpenSTA ignores `set_max_transition 60 -clock_path`, so neither flow's
+12. OpenSTA ignores `set_max_transition 60 -clock_path`, so neither flow's
     repair sees the trunk limit; the measurement applies it design-wide and
     reads trunk nets only.
-14. The constraint check skips endpoints with no arrival at all: the router
+13. The constraint check skips endpoints with no arrival at all: the router
     inputs fed by scratchpad outputs that have no arc in the scratchpad model
     (`make sdc-check`).
-15. The first arrangement holds 121,131 cells as placed against about 117,000
+14. The first arrangement holds 121,131 cells as placed against about 117,000
     asked for (3.5% over), from real function; nothing was padded or cut.
     Scratchpads are placed R0 only; MX and MY are exercised on routers.
-16. Partition fast-corner hold slack is 1.7 to 5.6 ps on three of four blocks,
+15. Partition fast-corner hold slack is 1.7 to 5.6 ps on three of four blocks,
     below the 10 ps repair margin though positive, and the partitions' own
     clock spread is 21 to 28 ps on three of them (`runs/partitions.md`).
-17. The reworked top grid raised the deck's via-array markers on the top
+16. The reworked top grid raised the deck's via-array markers on the top
     (V7.M8.AUX.2 from 51,259 to 152,535 on the baseline) and the baseline's
     trunk capacitance from 234.2 to 261.4 fF; no deck device rules, LVS or
     dynamic IR drop were run.
-18. Planted fault F4 is equivalent and stays listed; F3's check is the
+17. Planted fault F4 is equivalent and stays listed; F3's check is the
     constraint check (`doc/test_plan.rst`).

@@ -107,6 +107,27 @@ eight rows with `internal_error_status` among the engine tests, ended last.
 | flat, compare | 1, 0 | 722, 723 |
 | whole run | 889 | |
 
+## On the candidate trunks
+
+`.ci/run` on a clean clone of commit `c647db4`, with an empty build folder
+and an empty HOME, passed 25 steps (two of them listed misses) in 770 s. Two runs of the
+KLayout deck on the first arrangement's tops, one thread each, ran beside it
+from its first minute. The engine now builds three candidate trunks in threads,
+and the engine tests took 256 s against 227 s.
+
+| step | s | from (s) |
+|---|---|---|
+| engine, engine-unit | 14, 26 | 0, 14 |
+| engine-test, dome-test | 256, 66 | 14 |
+| measure-selftest | 50 | 0 |
+| views | 402 | 0 |
+| start, partition-test | 18, 76 | 402 |
+| baseline, dome | 176, 123 | 420 |
+| faults | 350 | 420 |
+| measure-dome, measure-baseline | 58, 42 | 543, 596 |
+| flat, compare | 0, 0 | 638 |
+| whole run | 770 | |
+
 ## Not checked
 
 Ten threads gave the router's detailed route nothing over six on this load

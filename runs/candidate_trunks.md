@@ -1,0 +1,203 @@
+# Candidate trunks on the first arrangement
+
+The engine now builds three candidate trunks in every round, one per rule set
+(specification, Algorithm), and keeps one. On the first arrangement the trunk
+paired by wire wins from round 0, and with the dome path's wider keep-out
+beside the trunk every bar is met except the trunk capacitance, which is
+244.5 fF against a limit of 235.3 fF.
+
+## What was run
+
+The build folder was empty at the start, so `make chip ARR=first` rebuilt
+everything from commit `81f20a7`: both partitions, their views, the start
+database, the baseline, its unedited rerun, the dome path with the engine of
+that commit, the measurements and the comparison. It took 57 minutes on a
+quiet machine of 15 cores.
+
+| stage | s |
+|---|---|
+| partition hardening, router / scratchpad (in parallel) | 1264 / 726 |
+| views, router / scratchpad | 153 / 49 |
+| start database | 285 |
+| baseline / rerun / dome path (in parallel) | 1093 / 1108 / 763 |
+| measurement per path | 189 to 223 |
+
+Every figure of `compare.md` came out at the digits that
+`dome_first_final.md` gives for commit `2f703b0` (baseline 261.4 fF, 98.06 ps
+of skew, flat hold +90.4 / +39.6 ps, dome 278.7 fF, 6.01 / 4.75 ps), and the
+rerun equals the baseline again, so the noise allowance stays zero.
+
+The two runs below used `make dome ARR=first`, `make measure ARR=first
+PATHS=dome` and `make compare ARR=first` in a working copy on that start
+database, views and baseline. Run A has the engine of commit `f16a67b` and
+the dome path as it was. Run B adds the keep-out of commit `c647db4` and is
+otherwise identical. The tool gave the same trunk in both, round for round.
+
+| dome-path step, run B | s |
+|---|---|
+| tool, 8 rounds, round 4 kept | 875 |
+| replay, repair, hold | 6 |
+| global route | 6 |
+| detailed route (8 threads) | 308 |
+| splice, extraction, checks | 4 |
+
+Every round kept the rule set `wire lowratio 2 20`, and the worst spread per
+round was 10.82, 10.52, 8.38, 14.14, 7.18, 7.84, 10.64 and 28.86 ps. No round
+met the 4 ps stop, so no round had reason to change its set. In round 0 the
+three candidates gave 7.48 ps and 271.5 fF (`delay plain 4 10`, the previous
+engine's trunk), 16.40 ps and 263.0 fF (`delay lowratio 2 20`) and 7.38 ps and
+236.2 fF (`wire lowratio 2 20`). A round took about 110 s against 45 s with
+the previous engine, and the candidate paired by wire was the slowest of the
+three.
+
+## Bars
+
+| bar | baseline | `81f20a7` | run A | run B | met (B) |
+|---|---|---|---|---|---|
+| clk_noc skew, func, slow / fast (ps) | 98.06 / 39.58 | 6.01 / 4.75 | 7.64 / 7.46 | 7.17 / 6.96 | yes |
+| clk_noc skew, sync, slow / fast (ps) | 98.06 / 43.36 | 6.32 / 7.42 | 7.64 / 7.46 | 7.17 / 6.96 | yes |
+| clk_spm skew, func, slow / fast (ps) | 16.31 / 7.23 | 0.96 / 0.19 | 2.28 / 2.52 | 2.28 / 2.52 | yes |
+| trunk max-slew violations, slow / fast | 6 / 4 | 0 / 0 | 0 / 0 | 0 / 0 (worst 53.0 / 35.6 ps) | yes |
+| trunk max-capacitance violations | 0 | 0 | 0 | 0 | yes |
+| trunk capacitance at slow, wire + pins (fF) | 261.4 | 278.7 | 245.9 | 244.5 (207.9 + 36.6) | no (limit 235.3) |
+| setup WNS flat, slow / fast (ps) | +160.1 / +565.2 | +200.2 / +568.8 | +192.0 / +564.9 | +198.6 / +567.2 | yes |
+| hold WNS flat, slow / fast (ps) | +90.4 / +39.6 | +86.0 / +35.3 | +97.3 / +44.7 | +94.2 / +43.3 | yes |
+| routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | yes |
+| global route overflow / usage | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | yes |
+| netlist equal to the start netlist | proved | proved | proved | proved | yes |
+| growth, predicted to routed, worst (ps) | | 2.71 | 4.49 | 2.02 | yes (3 ps) |
+| tool run time | | 357 s | 874 s | 874 s | yes (aim 20 min) |
+
+Hold is now better than the baseline's at both corners. The worst hold pair
+is `u_router_2_1` to `u_spm_2` (+43.3 ps at fast), whose two clock pins share
+the trunk from the port to `dome_net_23`, where the scratchpad's branch
+leaves the one to the routers of column 2. The worst setup pair at fast is
+`u_router_2_2` to `u_router_1_2` in both runs.
+
+## Growth in run A and its fix
+
+Run A grew 4.49 ps at slow and 2.21 ps at fast, over the 3 ps of the budget.
+The two routers of column 2 grew most (`u_router_2_2/clk` +7.60 ps at slow,
+against +3.11 ps for `u_router_1_1/clk`, the least), and at fast that left
+the setup pair above 0.34 ps under the baseline. Their branch leaves the rest of the tree at `dome_net_23`, and two of
+its nets took coupling that the tool's extraction did not have:
+
+| net | C, kept round / routed (fF) | coupling to signals (fF) | neighbour, layer, distance |
+|---|---|---|---|
+| dome_net_32 | 9.17 / 9.89 | 1.26 | `net6` (a repair net, `wire5` to `wire6`), M8, 4 tracks (0.32 um) for 67 um |
+| dome_net_36 | 5.41 / 5.79 | 0.69 | `r_2_1_n_tx_flit[56]` and `[59]`, M8, 3 tracks (0.24 um) for 14 and 20 um |
+| dome_net_9 | 9.53 / 10.26 | 1.11 | `r_0_1_e_tx_flit[5x]`, shared by every pin |
+
+The keep-out along each drawn trunk wire blocked two tracks either side on
+its own layer, but the extraction rules couple M7 wires up to 0.24 um apart
+and M8 wires up to 0.32 um, that is, three M7 and four M8 tracks. Run B blocks
+exactly those (`flow/dome/hold.tcl`). Its routed trunk carries 0.72 fF of
+coupling to signal nets in all, `dome_net_32` 0.03 fF and `dome_net_36`
+0.01 fF, and the growth table reads:
+
+```text
+clock    mode  corner  pins  low growth  pin               high growth  pin               growth
+clk_noc  func  fast       9      +1.89  u_router_0_2/clk       +2.38  u_router_2_2/clk    0.49
+clk_noc  func  slow       9      +3.42  u_router_1_1/clk       +4.34  u_router_2_2/clk    0.92
+clk_noc  sync  fast      12      +1.89  u_router_0_2/clk       +2.96  u_spm_2/clk_core    1.07
+clk_noc  sync  slow      12      +3.42  u_router_1_1/clk       +5.44  u_spm_2/clk_core    2.02
+clk_spm  func  fast       3      +1.20  u_spm_1/clk_core       +1.46  u_spm_2/clk_core    0.26
+clk_spm  func  slow       3      +1.95  u_spm_0/clk_core       +2.54  u_spm_2/clk_core    0.59
+```
+
+Per pin, run B's last timer pass in the tool (predicted) against the routed
+and extracted chip (`growth.txt`):
+
+```text
+clock    mode  corner  pin                          predicted    routed  change
+clk_noc  func  fast    u_router_2_2/clk                375.20    377.58   +2.38
+clk_noc  func  fast    u_router_2_1/clk                375.00    377.34   +2.34
+clk_noc  func  fast    u_spm_2/clk_net                 372.80    375.08   +2.28
+clk_noc  func  fast    u_spm_1/clk_net                 369.70    371.92   +2.22
+clk_noc  func  fast    u_router_1_2/clk                373.70    375.88   +2.18
+clk_noc  func  fast    u_spm_0/clk_net                 369.40    371.56   +2.16
+clk_noc  func  fast    u_router_0_1/clk                375.70    377.62   +1.92
+clk_noc  func  fast    u_router_1_1/clk                376.60    378.52   +1.92
+clk_noc  func  fast    u_router_0_2/clk                376.00    377.89   +1.89
+clk_noc  func  slow    u_router_2_2/clk                682.50    686.84   +4.34
+clk_noc  func  slow    u_router_1_2/clk                686.00    690.20   +4.20
+clk_noc  func  slow    u_router_2_1/clk                682.20    686.38   +4.18
+clk_noc  func  slow    u_spm_2/clk_net                 684.30    688.30   +4.00
+clk_noc  func  slow    u_spm_1/clk_net                 679.10    683.03   +3.93
+clk_noc  func  slow    u_spm_0/clk_net                 681.00    684.92   +3.92
+clk_noc  func  slow    u_router_0_1/clk                683.70    687.28   +3.58
+clk_noc  func  slow    u_router_0_2/clk                681.00    684.52   +3.52
+clk_noc  func  slow    u_router_1_1/clk                685.10    688.52   +3.42
+clk_noc  sync  fast    u_spm_2/clk_core                373.20    376.16   +2.96
+clk_noc  sync  fast    u_spm_0/clk_core                375.30    377.92   +2.62
+clk_noc  sync  fast    u_spm_1/clk_core                372.80    375.40   +2.60
+clk_noc  sync  fast    u_router_2_2/clk                375.20    377.58   +2.38
+clk_noc  sync  fast    u_router_2_1/clk                375.00    377.34   +2.34
+clk_noc  sync  fast    u_spm_2/clk_net                 372.80    375.08   +2.28
+clk_noc  sync  fast    u_spm_1/clk_net                 369.70    371.92   +2.22
+clk_noc  sync  fast    u_router_1_2/clk                373.70    375.88   +2.18
+clk_noc  sync  fast    u_spm_0/clk_net                 369.40    371.56   +2.16
+clk_noc  sync  fast    u_router_0_1/clk                375.70    377.62   +1.92
+clk_noc  sync  fast    u_router_1_1/clk                376.60    378.52   +1.92
+clk_noc  sync  fast    u_router_0_2/clk                376.00    377.89   +1.89
+clk_noc  sync  slow    u_spm_2/clk_core                683.60    689.04   +5.44
+clk_noc  sync  slow    u_spm_1/clk_core                682.80    687.66   +4.86
+clk_noc  sync  slow    u_spm_0/clk_core                685.10    689.94   +4.84
+clk_noc  sync  slow    u_router_2_2/clk                682.50    686.84   +4.34
+clk_noc  sync  slow    u_router_1_2/clk                686.00    690.20   +4.20
+clk_noc  sync  slow    u_router_2_1/clk                682.20    686.38   +4.18
+clk_noc  sync  slow    u_spm_2/clk_net                 684.30    688.30   +4.00
+clk_noc  sync  slow    u_spm_1/clk_net                 679.10    683.03   +3.93
+clk_noc  sync  slow    u_spm_0/clk_net                 681.00    684.92   +3.92
+clk_noc  sync  slow    u_router_0_1/clk                683.70    687.28   +3.58
+clk_noc  sync  slow    u_router_0_2/clk                681.00    684.52   +3.52
+clk_noc  sync  slow    u_router_1_1/clk                685.10    688.52   +3.42
+clk_spm  func  fast    u_spm_2/clk_core                254.20    255.66   +1.46
+clk_spm  func  fast    u_spm_0/clk_core                256.20    257.42   +1.22
+clk_spm  func  fast    u_spm_1/clk_core                253.70    254.90   +1.20
+clk_spm  func  slow    u_spm_2/clk_core                467.70    470.24   +2.54
+clk_spm  func  slow    u_spm_1/clk_core                466.90    468.87   +1.97
+clk_spm  func  slow    u_spm_0/clk_core                469.20    471.15   +1.95
+```
+
+## Trunk
+
+| clock | M7 um | M8 um | buffers | capacitance (engine) | trunk latency at slow, port to pin |
+|---|---|---|---|---|---|
+| clk_noc | 964 | 929 | 48 | 221.4 fF | 466 to 533 ps |
+| clk_spm | 229 | 324 | 8 | 59.5 fF | 306 to 311 ps |
+
+The mux tree counts under both clocks (49 buffers in all). Against the trunk
+of `81f20a7` (1,035 um of M7 and 1,255 um of M8 for `clk_noc`, 486 to 562 ps)
+the network clock's tree is 397 um shorter and about 25 ps faster. The
+placement picture drawn from run B's `route.odb` by `flow/dome/picture.tcl`
+equals `trunk_latency.png` byte for byte, since that run drew the same trunk.
+
+## What is still missed
+
+The trunk capacitance is 9.2 fF over its limit. The cause is the one in the
+README's known issues: the mux input sets the target, and the tree carries
+latency and detours that a Steiner tree over the same pins would not need.
+
+## Reduced arrangement
+
+CI on a clean clone of `c647db4` ran the reduced arrangement with both
+changes. Its tool met the 4 ps stop in round 0 (12.7 s), and the wider
+keep-out left the router links' flat setup above the baseline's, which the
+band one layer down had not (`growth_trace.md`).
+
+| bar | baseline | dome-cts |
+|---|---|---|
+| clk_noc skew, func, slow / fast (ps) | 54.66 / 28.46 | 0.16 / 1.83 |
+| clk_noc skew, sync, slow / fast (ps) | 71.37 / 32.44 | 3.83 / 2.70 |
+| trunk capacitance at slow (fF) | 35.4 | 52.9 (limit 31.8) |
+| setup WNS flat, slow / fast (ps) | +385.3 / +710.8 | +387.8 / +712.1 |
+| hold WNS flat, slow / fast (ps) | +111.6 / +48.5 | +114.1 / +54.8 |
+| growth, worst (ps) | | 0.13 |
+
+## Not run or not checked
+
+The keep-out was widened after run A without a run on the reduced
+arrangement, and CI was the first. Static IR drop was not run on these
+trunks. The tool ran 874 s with three candidates against 357 s with one,
+within the 20 minute aim but with less room.
