@@ -98,7 +98,7 @@ included, so the noise allowance is zero.
 | setup WNS flat, slow / fast | +160.1 / +565.2 ps | +198.6 / +567.2 ps | yes |
 | hold WNS flat, slow / fast | +90.4 / +39.6 ps | +94.2 / +43.3 ps | yes |
 | routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | yes |
-| KLayout deck, wiring rules, markers | 347,524 | not run on this trunk | open |
+| KLayout deck, wiring rules, markers | 347,524 | 348,200 (390 new on the trunk) | no |
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | yes |
 | netlist equal to the start netlist | proved | proved | yes |
 | tool run time | | 874 s, 8 rounds | yes (aim 20 min) |
@@ -153,22 +153,25 @@ Missed bars and failing checks:
    of M7 and M8 for the network clock against about 1,260 um for a Steiner
    tree over the same pins (`runs/candidate_trunks.md`).
 2. IR drop at the top misses its 2% share: 4.06% on VDD at slow and 3.65% at
-   fast on both paths at release 1.0, after the top grid was reworked (10.5%
-   before). Every partition copy stays within 5% with its master's drop
-   added, and the masters drop at most 1.02% against 3% (`runs/ir_drop.md`).
-   The reduced top, with two bumps a net at the 50 um pitch, reads 5.2% and
-   10.7% and is for information. It was not run again on the present trunk.
+   fast on both paths, after the top grid was reworked (10.5% before). Every
+   partition copy stays within 5% with its master's drop added, and the
+   masters drop at most 1.02% against 3% (`runs/ir_drop.md`). `make ir
+   ARR=first` on the present trunk and baseline gave the same figures as at
+   release 1.0 (`runs/candidate_trunks.md`). The reduced top, with two bumps
+   a net at the 50 um pitch, reads 5.2% and 10.7% and is for information.
 3. DRC with the kit's KLayout deck, wiring rules M1 to V9 only: the dome top
-   has 347,976 markers against the baseline's 347,524, 386 of them new on
-   trunk nets (`make drc`, `runs/drc_full.md`). The one marker that the
+   has 348,200 markers against the baseline's 347,524, 390 of them new on
+   trunk nets (`make drc`, `runs/candidate_trunks.md`; 347,976 and 386 on the
+   trunk of `runs/drc_full.md`). The one marker that the
    trunk's drawing caused, a turned M3 patch at the clock mux output
    (V2.M3.AUX.2), is fixed. The rest are rules that the deck codes apart from
    the tech LEF that the router follows: V5.M6.AUX.2 and V7.M8.AUX.2 keep a
    vertical-edge angle on the horizontal layers and flag every cut, the
    baseline's clock nets cut for cut as well, and the M8 width and spacing
    rules class wires by edge length instead of width (`runs/drc_trunk.md`).
-   Signal wiring beside the trunk adds a few of the same classes (M8.S.8 71
-   against 50, V8.M8.EN.1 35 against 17). The router's own check and
+   Signal wiring beside the trunk adds some of the same classes, and more
+   with the wider keep-out, which moves signal wiring up to M9 (M8.S.8 68
+   against 50, V8.M8.EN.1 49 against 17, M9.W.2 36 against 18). The router's own check and
    signoff's routing check pass on both tops. The deck's latch-up and two V1 rules do not finish within the hour and are
    left out, and on the tops the partitions are drawn from M4 up with a 2 um
    band of M1 to M3.

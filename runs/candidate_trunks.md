@@ -167,7 +167,25 @@ clk_spm  func  slow    u_spm_0/clk_core                469.20    471.15   +1.95
 | clk_noc | 964 | 929 | 48 | 221.4 fF | 466 to 533 ps |
 | clk_spm | 229 | 324 | 8 | 59.5 fF | 306 to 311 ps |
 
-The mux tree counts under both clocks (49 buffers in all). Against the trunk
+The mux tree counts under both clocks (49 buffers in all). Against the
+baseline's routed clock nets, measured the same way on both routed databases
+(wire from the routed DEF of the nets that the capacitance measurement
+counts, latency as the routed rising arrival at the partition pins):
+
+| figure | baseline | run B |
+|---|---|---|
+| wire on M7 / M8 (um) | 773 / 753 | 1,085 / 935 |
+| wire on M5 / M6 (um) | 187 / 301 | 6 / 4 |
+| wire on M2 to M4 (um) | 34 | 82 |
+| buffers, mux excluded | 32 | 49 |
+| capacitance at slow, wire + pins (fF) | 223.9 + 37.5 | 207.9 + 36.6 |
+| clk_noc latency, slow / fast (ps) | 262 to 427 / 169 to 243 | 459 to 532 / 245 to 285 |
+| clk_spm latency, slow / fast (ps) | 157 to 167 / 88 to 94 | 301 to 306 / 160 to 163 |
+
+The stock tree reaches its pins up to 105 ps sooner at slow because it leaves
+the partitions' insertion unbalanced. It draws about as much wire (2,050 um
+against 2,110 um), a quarter of it on M5 and M6, with fewer and larger
+buffers (24 `BUFx8` and 5 `BUFx24` among 32). Against the trunk
 of `81f20a7` (1,035 um of M7 and 1,255 um of M8 for `clk_noc`, 486 to 562 ps)
 the network clock's tree is 397 um shorter and about 25 ps faster. The
 placement picture drawn from run B's `route.odb` by `flow/dome/picture.tcl`
@@ -178,6 +196,26 @@ equals `trunk_latency.png` byte for byte, since that run drew the same trunk.
 The trunk capacitance is 9.2 fF over its limit. The cause is the one in the
 README's known issues: the mux input sets the target, and the tree carries
 latency and detours that a Steiner tree over the same pins would not need.
+
+## KLayout deck
+
+`make drc ARR=first` (wiring rules, as in `drc_full.md`) counts 348,200
+markers on run B's top against the baseline's 347,524, which is unchanged.
+390 markers are new on trunk nets, against 386 on the trunk of `2f703b0`,
+all in the classes that `drc_trunk.md` traces to the deck's own coding of
+the rules (M8 spacing and width, V5.M6.AUX.2 and V7.M8.AUX.2). Signal wiring adds more of the same classes
+than before, because the wider keep-out moves some of it up to M9:
+
+| rule, signal nets | baseline | run B |
+|---|---|---|
+| M8.S.8 | 50 | 68 |
+| M8.W.3 | 158 | 206 |
+| M9.S.8 | 9 | 35 |
+| M9.W.2 | 18 | 36 |
+| V7.M8.AUX.2 | 698 | 829 |
+| V8.M8.EN.1 | 17 | 49 |
+
+The router's own check and signoff's routing check pass on both tops.
 
 ## Reduced arrangement
 
@@ -198,6 +236,7 @@ band one layer down had not (`growth_trace.md`).
 ## Not run or not checked
 
 The keep-out was widened after run A without a run on the reduced
-arrangement, and CI was the first. Static IR drop was not run on these
-trunks. The tool ran 874 s with three candidates against 357 s with one,
+arrangement, and CI was the first. `make ir ARR=first` on run B's top and
+the baseline gave the figures of release 1.0 again (top VDD 4.06% at slow and
+3.65% at fast on both, against the 2% share). The tool ran 874 s with three candidates against 357 s with one,
 within the 20 minute aim but with less room.
