@@ -290,17 +290,29 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, bool settled, std::ostream& 
     std::vector<TreeTiming> timing = timeTree(t, tree);
     double baseCap = timing[0].wireCap + timing[0].pinCap;
     // A setting may not raise any net's slew above the planned slew, or
-    // above what it has now where it is over already.
-    std::map<int, double> ceiling;
+    // above what it has now where it is over already. The ceiling is kept
+    // per graph node and cleared on the way out, since a map lookup on every
+    // trial tree took a tenth of the run.
+    ceiling_.resize(engine_.graph.nodes.size(), 0.0);
+    struct Clear {
+        std::vector<double>& ceiling;
+        std::vector<int> nodes;
+        ~Clear() {
+            for (int node : nodes) ceiling[node] = 0.0;
+        }
+    } clear{ceiling_, {}};
+    for (auto& n : tree.nodes) clear.nodes.push_back(n.node);
     for (auto& corner : timing)
-        for (size_t i = 0; i < tree.nodes.size(); ++i)
-            ceiling[tree.nodes[i].node] = std::max({ceiling[tree.nodes[i].node], engine_.slewTarget, corner.maxSlew[i]});
+        for (size_t i = 0; i < tree.nodes.size(); ++i) {
+            double& limit = ceiling_[tree.nodes[i].node];
+            limit = std::max({limit, engine_.slewTarget, corner.maxSlew[i]});
+        }
     auto legal = [&](const Tree& trial, const std::vector<TreeTiming>& trialTiming) {
         for (auto& corner : trialTiming) {
             if (corner.capViolation) return false;
             for (size_t i = 0; i < trial.nodes.size(); ++i) {
-                auto found = ceiling.find(trial.nodes[i].node);
-                double limit = found == ceiling.end() ? engine_.slewTarget : found->second;
+                double limit = ceiling_[trial.nodes[i].node];
+                if (limit <= 0.0) limit = engine_.slewTarget;
                 if (corner.maxSlew[i] > limit + 1e-9) return false;
             }
         }

@@ -286,14 +286,20 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
         outC[0] = accessC(access);
     }
 
-    auto edgeR = [&](const TreeNode& n) {
-        if (n.via) return crossingR_;
-        return trackR_[graph.nodes[n.node].track] * drawnLength(tree, static_cast<int>(&n - tree.nodes.data()));
-    };
-    auto edgeC = [&](const TreeNode& n) {
-        if (n.via) return 0.0;
-        return trackC_[graph.nodes[n.node].track] * drawnLength(tree, static_cast<int>(&n - tree.nodes.data()));
-    };
+    // Wire R and C of the edge above each node
+    std::vector<double> edgeR(count), edgeC(count);
+    for (size_t i = 0; i < count; ++i) {
+        const TreeNode& n = tree.nodes[i];
+        if (n.via) {
+            edgeR[i] = crossingR_;
+            edgeC[i] = 0.0;
+            continue;
+        }
+        int track = graph.nodes[n.node].track;
+        double length = drawnLength(tree, static_cast<int>(i));
+        edgeR[i] = trackR_[track] * length;
+        edgeC[i] = trackC_[track] * length;
+    }
     auto pinCap = [&](const TreeNode& n, bool rising) {
         if (n.sink >= 0) return models.sinkCap[corner][n.sink];
         if (n.mux >= 0) {
@@ -317,7 +323,7 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
         const TreeNode& n = tree.nodes[*it];
         double belowRise = 0, belowFall = 0;
         for (int child : n.children) {
-            double c = edgeC(tree.nodes[child]);
+            double c = edgeC[child];
             belowRise += c + loadRise[child];
             belowFall += c + loadFall[child];
             result.wireCap += c;
@@ -393,7 +399,7 @@ TreeTiming Engine::time(const Tree& tree, int corner, double rootArrivalRise, do
         int parent = n.parent;
         int driver = (parent == 0 || !tree.nodes[parent].buffer.empty()) ? parent : driverOf[parent];
         driverOf[index] = driver;
-        double r = edgeR(n), c = edgeC(n);
+        double r = edgeR[index], c = edgeC[index];
         elmRise[index] = elmRise[parent] + r * (0.5 * c + loadRise[index]);
         elmFall[index] = elmFall[parent] + r * (0.5 * c + loadFall[index]);
 

@@ -67,6 +67,7 @@ private:
     const Problem& problem_;
     const Anchors& anchors_;
     std::map<std::pair<int, std::string>, Virtual> virtuals_;  // (mux, input pin)
+    std::vector<double> ceiling_;  // slew ceiling per graph node, 0 where none
 
     std::string timingMode(int t) const;
     std::string sinkMode(int t, int sink) const;
