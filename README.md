@@ -70,7 +70,9 @@ gave every figure of the earlier records again (`runs/candidate_trunks.md`).
 The first arrangement's dome figures come from commit `c647db4`: the dome
 path, its measurement and the comparison were run in a working copy on that
 start database, views and baseline, whose stage keys the later commits left
-unchanged (`runs/candidate_trunks.md`, run B). The reduced arrangement's
+unchanged (`runs/candidate_trunks.md`, run B). The engine of commit
+`e17878b` is faster and gave the same routed database byte for byte, and its
+tool time is the one given. The reduced arrangement's
 figures come from CI on a clean clone of `c647db4` (`.ci/run`, 25 steps
 passed, two of them listed misses, 770 s, `runs/ci_time.md`), where seven of
 the eight planted faults were caught and F4 is equivalent. Skew is the spread of
@@ -101,7 +103,7 @@ included, so the noise allowance is zero.
 | KLayout deck, wiring rules, markers | 347,524 | 348,200 (390 new on the trunk) | no |
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | yes |
 | netlist equal to the start netlist | proved | proved | yes |
-| tool run time | | 874 s, 8 rounds | yes (aim 20 min) |
+| tool run time | | 663 s, 8 rounds (commit `e17878b`) | yes (aim 20 min) |
 
 The chip holds 121,131 cells as placed (six routers of 15,402 cells, three
 scratchpads of 9,402, 513 top cells), routers placed N, MX and MY
@@ -202,8 +204,8 @@ Weaknesses and unchecked items:
    the tool exits 4 there. With three candidates it ran to its round limit,
    kept round 4 (7.18 ps) and ended at 28.86 ps in round 7, and the routed
    skew still met 10 ps (7.17 ps) with 2.02 ps of growth. A round takes about
-   110 s with three candidates, so the tool's 874 s leaves less room under
-   the 20 minute aim than the 357 s of one candidate did
+   80 s with three candidates, so the tool's 663 s leaves less room under the
+   20 minute aim than the 357 s of one candidate did
    (`runs/candidate_trunks.md`). The engine's balance reacts strongly to
    small changes of its buffering: one that should have been neutral moved
    its own spread from 8.2 to 55.8 ps (`runs/balance_knobs.md`). Chains of

@@ -66,7 +66,7 @@ three.
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | yes |
 | netlist equal to the start netlist | proved | proved | proved | proved | yes |
 | growth, predicted to routed, worst (ps) | | 2.71 | 4.49 | 2.02 | yes (3 ps) |
-| tool run time | | 357 s | 874 s | 874 s | yes (aim 20 min) |
+| tool run time | | 357 s | 874 s | 874 s (663 s at `e17878b`) | yes (aim 20 min) |
 
 Hold is now better than the baseline's at both corners. The worst hold pair
 is `u_router_2_1` to `u_spm_2` (+43.3 ps at fast), whose two clock pins share
@@ -238,5 +238,23 @@ band one layer down had not (`growth_trace.md`).
 The keep-out was widened after run A without a run on the reduced
 arrangement, and CI was the first. `make ir ARR=first` on run B's top and
 the baseline gave the figures of release 1.0 again (top VDD 4.06% at slow and
-3.65% at fast on both, against the 2% share). The tool ran 874 s with three candidates against 357 s with one,
-within the 20 minute aim but with less room.
+3.65% at fast on both, against the 2% share).
+
+## Engine time
+
+A profile of one correction round on this problem put a tenth of the time
+in a map lookup of the balance's slew ceiling and much of the timing in
+fetching each edge's track twice. Commit `e17878b` keeps the ceiling per
+graph node and each edge's R and C once per timing pass. Its solutions are
+byte-identical on this problem, the reduced one and the eight test cases,
+and `make dome` with it gave run B's `route.odb` and measurement byte for
+byte.
+
+| | run B (`c647db4`) | `e17878b` |
+|---|---|---|
+| one correction round, wall / CPU (s) | 111 / 213 | 77 / 147 |
+| tool, 8 rounds (s) | 874 | 663 |
+| detailed route (s) | 308 | 266 |
+
+The tool stays within its 20 minute aim, with less room than the 357 s of
+one candidate.
