@@ -254,7 +254,6 @@ byte.
 |---|---|---|
 | one correction round, wall / CPU (s) | 111 / 213 | 77 / 147 |
 | tool, 8 rounds (s) | 874 | 663 |
-| detailed route (s) | 308 | 266 |
 
 The tool stays within its 20 minute aim, with less room than the 357 s of
 one candidate.
