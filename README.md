@@ -45,7 +45,7 @@ once the steps it needs have passed, so the tests run beside the partition
 hardening, and the baseline, the dome path and the faults run side by side.
 It lists each step with its start and duration (`build/ci/times.tsv`); steps
 expected to fail are in `tests/ci_known_misses.txt` with their reasons. The
-last run from a clean clone took 13 minutes on 15 cores (`runs/ci_time.md`).
+last run from a clean clone took 11 minutes on 15 cores (`runs/ci_time.md`).
 
 A full arrangement is rebuilt from committed files with
 
@@ -75,7 +75,9 @@ unchanged (`runs/candidate_trunks.md`, run B). The engine of commit
 tool time is the one given. The reduced arrangement's
 figures come from CI on a clean clone of `c647db4` (`.ci/run`, 25 steps
 passed, two of them listed misses, 770 s, `runs/ci_time.md`), where seven of
-the eight planted faults were caught and F4 is equivalent. Skew is the spread of
+the eight planted faults were caught and F4 is equivalent. CI on a clean
+clone of `3808a51`, with the faster engine, gave the same figures and
+verdicts in 666 s. Skew is the spread of
 propagated rising latency plus partition insertion, no derate, over every
 partition clock pin of a clock.
 Setup and hold are partition to partition through the top, timed flat with

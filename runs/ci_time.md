@@ -128,6 +128,10 @@ and the engine tests took 256 s against 227 s.
 | flat, compare | 0, 0 | 638 |
 | whole run | 770 | |
 
+CI on a clean clone of `3808a51`, whose engine times its trees faster with
+the same solutions, passed the same 25 steps with the same verdicts in 666 s
+(engine tests 210 s, faults 277 s) on a quiet machine.
+
 ## Not checked
 
 Ten threads gave the router's detailed route nothing over six on this load
