@@ -332,7 +332,9 @@ Review of the candidate trunks
 ==============================
 
 The engine was changed to build, in every round, one candidate trunk under
-each of three rule sets and keep one (specification, Algorithm). The change
+each of three rule sets and keep one (specification, Algorithm). A fourth
+set, pairing by wire with one spare stage site, was added after this review
+and changes none of its findings. The change
 was read by working the small test problems through it, with a stand-in timer
 for the closed loop, a build with the thread checker, tighter memory limits
 and moved pins. These findings continue the numbering.

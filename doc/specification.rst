@@ -97,7 +97,7 @@ sets its slow and fast targets together for all of its pins in every mode.
 
 The balance reacts strongly to small changes in how the tree is built, and no
 single way of building it wins on every floorplan. Each round therefore builds
-three candidate trunks side by side under the rule sets below and keeps one.
+four candidate trunks side by side under the rule sets below and keeps one.
 
 ======================= ======= =========== =========== ================
 rule set                pairing spare sites stage sites low-ratio chains
@@ -105,6 +105,7 @@ rule set                pairing spare sites stage sites low-ratio chains
 ``delay plain 4 10``    delay   4           10          no
 ``delay lowratio 2 20`` delay   2           20          yes
 ``wire lowratio 2 20``  wire    2           20          yes
+``wire lowratio 1 20``  wire    1           20          yes
 ======================= ======= =========== =========== ================
 
 Pairing by delay costs a pair its wire plus the wire that their difference in

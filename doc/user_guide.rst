@@ -1126,7 +1126,7 @@ The loads are then joined bottom-up by path expansion on the graph. Under the
 rule sets that pair by delay, the pair joined next is the one with the least
 wire between their roots plus the wire that their difference in estimated
 delay is worth. Loads of one kind of partition need the same delay, so they
-gather under one subtree before the kinds meet. Under the rule set that pairs
+gather under one subtree before the kinds meet. Under the rule sets that pair
 by wire, the wire alone decides, so a scratchpad joins the router beside it
 and the two share trunk. On the first arrangement's problem the trunk paired
 by wire came out 27 fF lighter than the one paired by delay with the same
@@ -1144,13 +1144,13 @@ the channels where they can be buffered.
 Where the wire on the path cannot make up the difference of the estimates, the
 faster side needs delay stages. Before such a merge, each side gets a run of
 stage sites on one vertical track at its own root: as many as the difference
-needs plus the rule set's spare sites (four, or two under the low-ratio rule
-sets) on the faster side, and the spare sites alone on the other, because the
-estimates are rough. A chain there serves every sink below it. On the first
-arrangement the scratchpads' ``clk_net`` pins need 60 to 70 ps more than the
-routers, and their subtree gets one such run. A load that meets the others
-only at the last merge keeps a branch of its own from the root, and the log
-names it with the reason.
+needs plus the rule set's spare sites (four, two or one) on the faster side,
+and the spare sites alone on the other, because the estimates are rough. A
+chain there serves every sink below it. On the first arrangement the
+scratchpads' ``clk_net`` pins need 60 to 70 ps more than the routers, and
+their subtree gets one such run. A load that meets the others only at the last
+merge keeps a branch of its own from the root, and the log names it with the
+reason.
 
 A mux output always drives exactly one repeater at the nearest buffer drop. A
 clock port drives one repeater at the first drop on its way to the loads. The
@@ -1312,7 +1312,7 @@ them and moving only the merges that the corrections put off by more than
 shared driver's load changed is seen at once, and the figures written are
 those of that final timing.
 
-Each round builds three candidate trunks this way, one under each rule set of
+Each round builds four candidate trunks this way, one under each rule set of
 the specification, in threads of their own. The log gives each candidate's
 worst spread, capacitance and worst planned slew, and the kept rule set goes
 into the solution's ``rule`` record and the front end's line for the round.

@@ -125,13 +125,15 @@ std::vector<std::string> missRecords(const Problem& problem, const Predictions& 
 }
 
 std::vector<Rules> allRules() {
-    std::vector<Rules> rules(3);
+    std::vector<Rules> rules(4);
     for (size_t k = 1; k < rules.size(); ++k) {
         rules[k].lowRatioChains = true;
         rules[k].spareStages = 2;
         rules[k].maxStages = 20;
     }
     rules[2].pairByDelay = false;
+    rules[3].pairByDelay = false;
+    rules[3].spareStages = 1;
     return rules;
 }
 

@@ -462,7 +462,7 @@ test_clock_summary_records() {
 
 # Candidate trunks and their rule sets
 
-rule_sets=("delay plain 4 10" "delay lowratio 2 20" "wire lowratio 2 20")
+rule_sets=("delay plain 4 10" "delay lowratio 2 20" "wire lowratio 2 20" "wire lowratio 1 20")
 
 # logged_dir CASE: sets $dir to a folder with the case solved once in this
 # run with its log, and $status to the exit status there
@@ -594,7 +594,7 @@ selection_order() {
         note "$label: no slew limit in the problem"
         return 1
     fi
-    output=$(candidate_lines "$dir/engine.log" | awk -v planned="$(awk -v l="$limit" 'BEGIN { print 0.9 * l }')" -v stop=4 -v eps=0.001 '
+    output=$(candidate_lines "$dir/engine.log" | awk -v planned="$(awk -v l="$limit" 'BEGIN { print 0.9 * l }')" -v stop=4 -v eps=0.001 -v sets=${#rule_sets[@]} '
         function pick(slew_limit, spread_limit,   i, within, met, found, best) {
             for (i = 1; i <= n; i++) if (slew[i] <= slew_limit) within++
             for (i = 1; i <= n; i++) pool[i] = !within || slew[i] <= slew_limit
@@ -610,7 +610,7 @@ selection_order() {
         $1 == "kept" { kept = $2 " " $3 " " $4 " " $5 }
         END {
             for (i = 1; i <= n; i++) if (set[i] == kept) k = i
-            if (n != 3 || !k) { print "no three candidates and a kept one in the log"; exit 1 }
+            if (n != sets || !k) { print "no " sets " candidates and a kept one in the log"; exit 1 }
             pick(planned - eps, stop - eps); pick(planned - eps, stop + eps)
             pick(planned + eps, stop - eps); pick(planned + eps, stop + eps)
             if (allowed[k]) exit 0
@@ -649,7 +649,7 @@ test_candidate_selection_order() {
     [[ -z $why ]]
 }
 
-# A correction round builds the three candidates again and may keep another
+# A correction round builds every candidate again and may keep another
 # set than its previous solution names. A rule record of the wrong length in
 # the previous solution is bad input.
 add_test engine correction_round_rules
