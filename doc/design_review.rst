@@ -384,17 +384,18 @@ and moved pins. These findings continue the numbering.
        as a bound, not as a cost. The capacitance that the order costs on
        ``low_group`` is recorded with its test.
      - engine test ``candidate_selection_order``; ``shared_delay_stages``,
-       a listed miss
+       which passes since the fourth candidate
    * - R24
      - medium
      - Pairing by wire departs from the plan's topology step, in which sinks
        that need the same delay pair first and share one chain of stages. On
        ``low_group`` the trunk paired by wire splits the three low sinks.
-     - Pairing by delay stays as two of the three sets, and the specification
+     - Pairing by delay stays as two of the sets, and the specification
        says which one a trunk was built under. The test of the shared chain
-       stays in and is a listed miss where the wire set is kept.
-     - ``shared_delay_stages`` (listed miss); flat hold on the first
-       arrangement against the baseline
+       stays in.
+     - ``shared_delay_stages`` (a listed miss with three candidates, passing
+       with four); flat hold on the first arrangement against the baseline,
+       met in ``runs/candidate_trunks.md``
    * - R25
      - low
      - A thread that cannot start ended the engine with an abort and no

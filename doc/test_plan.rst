@@ -105,10 +105,10 @@ test                            what it shows                                   
 =============================== =========================================================== ================ ===========
 ``check_good_problems``         ``check`` accepts every good problem (exit 0)               format           passing
 ``solve_small_good``            legal, balanced trunk for two sinks on one clock            R3, format       passing
-``solve_two_clocks_mux``        two clocks, a mux, two modes, N, MX and MY placements       R4, R9           listed miss
+``solve_two_clocks_mux``        two clocks, a mux, two modes, N, MX and MY placements       R4, R9           passing
 ``solve_three_clocks``          three clocks without a mux                                  synthetic        passing
 ``solve_mixed_sizes``           partitions of three sizes and insertion delays              synthetic        passing
-``solve_cut_tracks``            tracks cut by a channel routing blockage and power stacks   R8               listed miss
+``solve_cut_tracks``            tracks cut by a channel routing blockage and power stacks   R8               passing
 ``solve_one_direction``         a pin reachable only from below along M7                    R8               passing
 ``solve_shared_driver_*``       the three R5 floorplans, each legal and balanced            R5               passing
 ``solve_crowded_grid``          sixteen small partitions in a 4 x 4 grid with 10 um         synthetic        listed miss
@@ -125,7 +125,7 @@ test                            what it shows                                   
 ``missed_target_report``        ``out_of_reach``: a sink 520 ps later at SS and 60 ps       R1, R16          passing
                                 later at FF than its sibling. Exit 4, a legal solution
                                 and SPEF, ``miss`` records and log lines for the pins
-``shared_delay_stages``         ``low_group``: three sinks with 65 ps (SS) less insertion   R16, R19,        listed miss
+``shared_delay_stages``         ``low_group``: three sinks with 65 ps (SS) less insertion   R16, R19,        passing
                                 than six others. Exit 0 and legal, every delay stage on a
                                 low sink's path serves all three (or the log names the      R24
                                 private branch), at most 20 trunk buffers
@@ -245,15 +245,17 @@ reach both corners.
 
 With the candidate trunks, ``trunk_input_slew`` and the ``shared_driver_c``
 case pass, because a candidate within the planned slew is kept over one beyond
-it. ``shared_delay_stages`` is a listed miss. On ``low_group`` the trunk
-paired by delay plans 54.06 ps at one buffer input and the one with low-ratio
-chains leaves 4.1 ps, so the trunk paired by wire is kept (1.3 ps, 179.6 fF),
-and it splits the three low sinks over 35 buffers (R23, R24). The ``solve_*``
-tests of ``two_clocks_mux``, ``cut_tracks`` and ``crowded_grid`` stay listed,
-because the best candidate leaves worst spreads of 4.4, 5.3 and 10.3 ps there
-and the engine exits 4. The tests built on these cases pass on the solutions
-written with exit 4. In CI the ``engine-unit`` step is a listed miss for
-``end_to_end_sibling``, whose round after the correction leaves 6.4 ps at FF.
+it. With three candidates, ``shared_delay_stages`` failed: on ``low_group``
+the trunk paired by delay planned 54.06 ps at one buffer input and the one
+with low-ratio chains left 4.1 ps, so the trunk paired by wire was kept, and
+it split the three low sinks over 35 buffers (R23, R24). The fourth
+candidate, paired by wire with one spare stage site, is kept there (2.3 ps,
+136.4 fF), gives the low sinks one chain and passes, and it also brings
+``two_clocks_mux`` (3.8 ps) and ``cut_tracks`` (2.6 ps) within the stop. The
+``solve_*`` test of ``crowded_grid`` stays listed, because the best candidate
+leaves 10.3 ps there and the engine exits 4. In CI the ``engine-unit`` step
+is a listed miss for ``end_to_end_sibling``, whose round after the correction
+leaves 6.4 ps at FF.
 
 Each new test was seen to fail on a bad input. The engine before shared trees
 exits 0 on ``out_of_reach`` with a 384 ps spread, gives each low sink of

@@ -44,8 +44,9 @@ flat timing, comparison) and the planted faults. `tests/ci` starts each step
 once the steps it needs have passed, so the tests run beside the partition
 hardening, and the baseline, the dome path and the faults run side by side.
 It lists each step with its start and duration (`build/ci/times.tsv`); steps
-expected to fail are in `tests/ci_known_misses.txt` with their reasons. The
-last run from a clean clone took 11 minutes on 15 cores (`runs/ci_time.md`).
+expected to fail are in `tests/ci_known_misses.txt` with their reasons. A
+run from a clean clone took 11 minutes on a quiet machine of 15 cores
+(`runs/ci_time.md`).
 
 A full arrangement is rebuilt from committed files with
 
@@ -67,17 +68,14 @@ since then, and the figures below are not from a release run. `make chip
 ARR=first` at commit `81f20a7`, with an empty build folder, rebuilt the
 partitions, views, start database and both baselines from committed files and
 gave every figure of the earlier records again (`runs/candidate_trunks.md`).
-The first arrangement's dome figures come from commit `c647db4`: the dome
+The first arrangement's dome figures come from commit `7de2ffa`: the dome
 path, its measurement and the comparison were run in a working copy on that
 start database, views and baseline, whose stage keys the later commits left
-unchanged (`runs/candidate_trunks.md`, run B). The engine of commit
-`e17878b` is faster and gave the same routed database byte for byte, and its
-tool time is the one given. The reduced arrangement's
-figures come from CI on a clean clone of `c647db4` (`.ci/run`, 25 steps
-passed, two of them listed misses, 770 s, `runs/ci_time.md`), where seven of
-the eight planted faults were caught and F4 is equivalent. CI on a clean
-clone of `3808a51`, with the faster engine, gave the same figures and
-verdicts in 666 s. Skew is the spread of
+unchanged (`runs/candidate_trunks.md`, run C). The reduced arrangement's
+figures come from CI on a clean clone of `7de2ffa` (`.ci/run`, 25 steps
+passed, two of them listed misses, 828 s beside a KLayout run,
+`runs/ci_time.md`), where seven of the eight planted faults were caught and
+F4 is equivalent. Skew is the spread of
 propagated rising latency plus partition insertion, no derate, over every
 partition clock pin of a clock.
 Setup and hold are partition to partition through the top, timed flat with
@@ -89,32 +87,32 @@ partition's routed M5 and M6 beneath the trunk (`runs/partition_metal.md`).
 Unedited reruns of both baselines gave identical figures, flat timing
 included, so the noise allowance is zero.
 
-### First arrangement (`runs/candidate_trunks.md`, run B)
+### First arrangement (`runs/candidate_trunks.md`, run C)
 
 | bar | baseline (stock tree) | dome-cts | met |
 |---|---|---|---|
-| clk_noc skew, func, slow / fast | 98.06 / 39.58 ps | 7.17 / 6.96 ps | yes |
-| clk_noc skew, sync, slow / fast | 98.06 / 43.36 ps | 7.17 / 6.96 ps | yes |
-| clk_spm skew, func, slow / fast | 16.31 / 7.23 ps | 2.28 / 2.52 ps | yes |
+| clk_noc skew, func, slow / fast | 98.06 / 39.58 ps | 8.91 / 6.73 ps | yes |
+| clk_noc skew, sync, slow / fast | 98.06 / 43.36 ps | 8.91 / 6.73 ps | yes |
+| clk_spm skew, func, slow / fast | 16.31 / 7.23 ps | 2.15 / 1.73 ps | yes |
 | trunk max-slew violations, slow / fast | 6 / 4 | 0 / 0 | yes |
 | trunk max-capacitance violations | 0 | 0 | yes |
-| trunk capacitance at slow (wire + pins) | 261.4 fF | 244.5 fF (limit 235.3) | no |
-| setup WNS flat, slow / fast | +160.1 / +565.2 ps | +198.6 / +567.2 ps | yes |
-| hold WNS flat, slow / fast | +90.4 / +39.6 ps | +94.2 / +43.3 ps | yes |
+| trunk capacitance at slow (wire + pins) | 261.4 fF | 236.4 fF (limit 235.3) | no |
+| setup WNS flat, slow / fast | +160.1 / +565.2 ps | +196.3 / +568.4 ps | yes |
+| hold WNS flat, slow / fast | +90.4 / +39.6 ps | +98.1 / +46.9 ps | yes |
 | routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | yes |
-| KLayout deck, wiring rules, markers | 347,524 | 348,200 (390 new on the trunk) | no |
+| KLayout deck, wiring rules, markers | 347,524 | 347,845 (346 new on the trunk) | no |
 | global route overflow / usage | 0 / 0.97% | 0 / 0.97% | yes |
 | netlist equal to the start netlist | proved | proved | yes |
-| tool run time | | 663 s, 8 rounds (commit `e17878b`) | yes (aim 20 min) |
+| tool run time | | 699 s, 8 rounds | yes (aim 20 min) |
 
 The chip holds 121,131 cells as placed (six routers of 15,402 cells, three
 scratchpads of 9,402, 513 top cells), routers placed N, MX and MY
 (`runs/start_first.md`, `runs/partitions.md`). The trunk is one shared tree
 per clock source, and every round of the tool kept the candidate whose merges
-pair by wire. The network clock's tree, the mux tree included, holds 48
-buffers and 1,893 um of M7 and M8 (`runs/trunk_latency.png`, drawn from the
-same trunk). The routed growth of the spread over the tool's prediction is at
-most 2.02 ps, within the budget's 3 ps.
+pair by wire with one spare stage site. The network clock's tree, the mux
+tree included, holds 41 buffers and 1,875 um of M7 and M8
+(`runs/candidate_trunks.png`). The routed growth of the spread over the
+tool's prediction is at most 2.38 ps, within the budget's 3 ps.
 
 ### Reduced arrangement (CI)
 
@@ -134,7 +132,7 @@ most 2.02 ps, within the budget's 3 ps.
 
 Missed bars and failing checks:
 
-1. Trunk capacitance on the first arrangement: 244.5 fF against a limit of
+1. Trunk capacitance on the first arrangement: 236.4 fF against a limit of
    235.3 fF (baseline 261.4 fF), and on the reduced one 52.9 fF against
    31.8 fF. The scratchpads' clock pins lie nearest the port and have 69 ps
    (slow) and 40 ps (fast) less insertion than a router, a ratio of 1.72,
@@ -152,21 +150,25 @@ Missed bars and failing checks:
    new route with a resized repeater as one knob (278.7 fF), ten engine
    variants aimed at the latency (229 to 277 fF, those under 240 fF with 4.8
    to 9.9 ps of spread in the engine), and the best of three candidate
-   trunks in every round, which keeps the one whose merges pair by wire
-   (236.2 fF in round 0, 244.5 fF routed, kept). The kept tree draws 1,893 um
-   of M7 and M8 for the network clock against about 1,260 um for a Steiner
-   tree over the same pins (`runs/candidate_trunks.md`).
+   trunks in every round, which keeps one whose merges pair by wire
+   (236.2 fF in round 0, 244.5 fF routed), and of four, whose fourth keeps
+   one spare stage site instead of two (222.4 fF in round 0, 236.4 fF
+   routed, kept). Signal wiring that crosses the trunk adds 4.0 fF after the
+   tool, 1.5 fF of it on one 60 um M8 run crossed by 114 M7 signal wires. The
+   kept tree draws 1,875 um of M7 and M8 for the network clock against about
+   1,260 um for a Steiner tree over the same pins
+   (`runs/candidate_trunks.md`).
 2. IR drop at the top misses its 2% share: 4.06% on VDD at slow and 3.65% at
    fast on both paths, after the top grid was reworked (10.5% before). Every
    partition copy stays within 5% with its master's drop added, and the
    masters drop at most 1.02% against 3% (`runs/ir_drop.md`). `make ir
-   ARR=first` on the present trunk and baseline gave the same figures as at
-   release 1.0 (`runs/candidate_trunks.md`). The reduced top, with two bumps
+   ARR=first` on the tops of runs B and C and the baseline gave the same
+   figures as at release 1.0 (`runs/candidate_trunks.md`). The reduced top, with two bumps
    a net at the 50 um pitch, reads 5.2% and 10.7% and is for information.
 3. DRC with the kit's KLayout deck, wiring rules M1 to V9 only: the dome top
-   has 348,200 markers against the baseline's 347,524, 390 of them new on
-   trunk nets (`make drc`, `runs/candidate_trunks.md`; 347,976 and 386 on the
-   trunk of `runs/drc_full.md`). The one marker that the
+   has 347,845 markers against the baseline's 347,524, 346 of them new on
+   trunk nets (`make drc`, `runs/candidate_trunks.md`, run C; 348,200 and 390
+   in run B, 347,976 and 386 on the trunk of `runs/drc_full.md`). The one marker that the
    trunk's drawing caused, a turned M3 patch at the clock mux output
    (V2.M3.AUX.2), is fixed. The rest are rules that the deck codes apart from
    the tech LEF that the router follows: V5.M6.AUX.2 and V7.M8.AUX.2 keep a
@@ -174,23 +176,17 @@ Missed bars and failing checks:
    baseline's clock nets cut for cut as well, and the M8 width and spacing
    rules class wires by edge length instead of width (`runs/drc_trunk.md`).
    Signal wiring beside the trunk adds some of the same classes, and more
-   with the wider keep-out, which moves signal wiring up to M9 (M8.S.8 68
-   against 50, V8.M8.EN.1 49 against 17, M9.W.2 36 against 18). The router's own check and
+   with the wider keep-out, which moves signal wiring up to M9 (M8.S.8 58
+   against 50, V8.M8.EN.1 35 against 17, M9.S.8 27 against 9 in run C). The router's own check and
    signoff's routing check pass on both tops. The deck's latch-up and two V1 rules do not finish within the hour and are
    left out, and on the tops the partitions are drawn from M4 up with a 2 um
    band of M1 to M3.
 4. The CI step `compare` is a listed miss for the capacitance bar on the
    reduced arrangement, and `engine-unit` for `end_to_end_sibling` (6.4 ps
    after the sibling correction, exit 4) (`tests/ci_known_misses.txt`).
-5. Engine tests listed as misses (`tests/known_misses.txt`): three `solve_*`
-   tests whose cases keep a spread over the 4 ps stop (4.4 to 10.3 ps with
-   the best of the three candidate trunks), so the engine exits 4, and
-   `shared_delay_stages`. On its `low_group` case the trunk paired by delay
-   plans one buffer input at 54.06 ps, 0.06 ps over the planned slew, so the
-   trunk paired by wire is kept (1.3 ps, 179.6 fF against 3.5 ps, 168.5 fF),
-   and that trunk splits the three low sinks over 35 buffers instead of
-   giving them one chain (review items R23 and R24 in
-   `doc/design_review.rst`).
+5. Engine test listed as a miss (`tests/known_misses.txt`):
+   `solve_crowded_grid`, whose case keeps a spread of 10.3 ps with the best of
+   the four candidate trunks, so the engine exits 4.
 
 Parts not built:
 
@@ -203,11 +199,11 @@ Parts not built:
 Weaknesses and unchecked items:
 
 7. The closed loop does not reach its 4 ps stop on the first arrangement, so
-   the tool exits 4 there. With three candidates it ran to its round limit,
-   kept round 4 (7.18 ps) and ended at 28.86 ps in round 7, and the routed
-   skew still met 10 ps (7.17 ps) with 2.02 ps of growth. A round takes about
-   80 s with three candidates, so the tool's 663 s leaves less room under the
-   20 minute aim than the 357 s of one candidate did
+   the tool exits 4 there. With four candidates it ran to its round limit,
+   kept round 4 (7.73 ps) and ended at 8.63 ps in round 7, and the routed
+   skew still met 10 ps (8.91 ps) with 2.38 ps of growth, leaving 1.1 ps of
+   margin. A round takes about 85 s, so the tool's 699 s leaves less room
+   under the 20 minute aim than the 357 s of one candidate did
    (`runs/candidate_trunks.md`). The engine's balance reacts strongly to
    small changes of its buffering: one that should have been neutral moved
    its own spread from 8.2 to 55.8 ps (`runs/balance_knobs.md`). Chains of

@@ -1,10 +1,12 @@
 # Candidate trunks on the first arrangement
 
-The engine now builds three candidate trunks in every round, one per rule set
-(specification, Algorithm), and keeps one. On the first arrangement the trunk
+The engine now builds candidate trunks in every round, one per rule set
+(specification, Algorithm), and keeps one. On the first arrangement a trunk
 paired by wire wins from round 0, and with the dome path's wider keep-out
-beside the trunk every bar is met except the trunk capacitance, which is
-244.5 fF against a limit of 235.3 fF.
+beside the trunk every bar is met except the trunk capacitance. Three runs
+led there: run A with three candidates, run B with the wider keep-out, and
+run C with a fourth candidate, whose trunk is 236.4 fF against a limit of
+235.3 fF.
 
 ## What was run
 
@@ -27,11 +29,13 @@ Every figure of `compare.md` came out at the digits that
 of skew, flat hold +90.4 / +39.6 ps, dome 278.7 fF, 6.01 / 4.75 ps), and the
 rerun equals the baseline again, so the noise allowance stays zero.
 
-The two runs below used `make dome ARR=first`, `make measure ARR=first
+The runs below used `make dome ARR=first`, `make measure ARR=first
 PATHS=dome` and `make compare ARR=first` in a working copy on that start
 database, views and baseline. Run A has the engine of commit `f16a67b` and
 the dome path as it was. Run B adds the keep-out of commit `c647db4` and is
-otherwise identical. The tool gave the same trunk in both, round for round.
+otherwise identical, and the tool gave the same trunk in both, round for
+round. Run C has the engine of commit `7de2ffa`, with the fourth candidate
+and the faster timing of `e17878b`.
 
 | dome-path step, run B | s |
 |---|---|
@@ -52,27 +56,27 @@ three.
 
 ## Bars
 
-| bar | baseline | `81f20a7` | run A | run B | met (B) |
-|---|---|---|---|---|---|
-| clk_noc skew, func, slow / fast (ps) | 98.06 / 39.58 | 6.01 / 4.75 | 7.64 / 7.46 | 7.17 / 6.96 | yes |
-| clk_noc skew, sync, slow / fast (ps) | 98.06 / 43.36 | 6.32 / 7.42 | 7.64 / 7.46 | 7.17 / 6.96 | yes |
-| clk_spm skew, func, slow / fast (ps) | 16.31 / 7.23 | 0.96 / 0.19 | 2.28 / 2.52 | 2.28 / 2.52 | yes |
-| trunk max-slew violations, slow / fast | 6 / 4 | 0 / 0 | 0 / 0 | 0 / 0 (worst 53.0 / 35.6 ps) | yes |
-| trunk max-capacitance violations | 0 | 0 | 0 | 0 | yes |
-| trunk capacitance at slow, wire + pins (fF) | 261.4 | 278.7 | 245.9 | 244.5 (207.9 + 36.6) | no (limit 235.3) |
-| setup WNS flat, slow / fast (ps) | +160.1 / +565.2 | +200.2 / +568.8 | +192.0 / +564.9 | +198.6 / +567.2 | yes |
-| hold WNS flat, slow / fast (ps) | +90.4 / +39.6 | +86.0 / +35.3 | +97.3 / +44.7 | +94.2 / +43.3 | yes |
-| routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | yes |
-| global route overflow / usage | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | yes |
-| netlist equal to the start netlist | proved | proved | proved | proved | yes |
-| growth, predicted to routed, worst (ps) | | 2.71 | 4.49 | 2.02 | yes (3 ps) |
-| tool run time | | 357 s | 874 s | 874 s (663 s at `e17878b`) | yes (aim 20 min) |
+| bar | baseline | `81f20a7` | run A | run B | run C | met (C) |
+|---|---|---|---|---|---|---|
+| clk_noc skew, func, slow / fast (ps) | 98.06 / 39.58 | 6.01 / 4.75 | 7.64 / 7.46 | 7.17 / 6.96 | 8.91 / 6.73 | yes |
+| clk_noc skew, sync, slow / fast (ps) | 98.06 / 43.36 | 6.32 / 7.42 | 7.64 / 7.46 | 7.17 / 6.96 | 8.91 / 6.73 | yes |
+| clk_spm skew, func, slow / fast (ps) | 16.31 / 7.23 | 0.96 / 0.19 | 2.28 / 2.52 | 2.28 / 2.52 | 2.15 / 1.73 | yes |
+| trunk max-slew violations, slow / fast | 6 / 4 | 0 / 0 | 0 / 0 | 0 / 0 (worst 53.0 / 35.6 ps) | 0 / 0 (worst 53.1 / 35.5 ps) | yes |
+| trunk max-capacitance violations | 0 | 0 | 0 | 0 | 0 | yes |
+| trunk capacitance at slow, wire + pins (fF) | 261.4 | 278.7 | 245.9 | 244.5 (207.9 + 36.6) | 236.4 (202.3 + 34.1) | no (limit 235.3) |
+| setup WNS flat, slow / fast (ps) | +160.1 / +565.2 | +200.2 / +568.8 | +192.0 / +564.9 | +198.6 / +567.2 | +196.3 / +568.4 | yes |
+| hold WNS flat, slow / fast (ps) | +90.4 / +39.6 | +86.0 / +35.3 | +97.3 / +44.7 | +94.2 / +43.3 | +98.1 / +46.9 | yes |
+| routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | yes |
+| global route overflow / usage | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | 0 / 0.97% | yes |
+| netlist equal to the start netlist | proved | proved | proved | proved | proved | yes |
+| growth, predicted to routed, worst (ps) | | 2.71 | 4.49 | 2.02 | 2.38 | yes (3 ps) |
+| tool run time | | 357 s | 874 s | 874 s (663 s at `e17878b`) | 699 s | yes (aim 20 min) |
 
-Hold is now better than the baseline's at both corners. The worst hold pair
-is `u_router_2_1` to `u_spm_2` (+43.3 ps at fast), whose two clock pins share
-the trunk from the port to `dome_net_23`, where the scratchpad's branch
-leaves the one to the routers of column 2. The worst setup pair at fast is
-`u_router_2_2` to `u_router_1_2` in both runs.
+Hold is now better than the baseline's at both corners. In run B the worst
+hold pair is `u_router_2_1` to `u_spm_2` (+43.3 ps at fast), whose two clock
+pins share the trunk from the port to `dome_net_23`, where the scratchpad's
+branch leaves the one to the routers of column 2. The worst setup pair at
+fast is `u_router_2_2` to `u_router_1_2` in all three runs.
 
 ## Growth in run A and its fix
 
@@ -160,60 +164,96 @@ clk_spm  func  slow    u_spm_1/clk_core                466.90    468.87   +1.97
 clk_spm  func  slow    u_spm_0/clk_core                469.20    471.15   +1.95
 ```
 
+## Run C: a fourth candidate
+
+The stage sites that the tree reserves at each subtree root beyond the
+estimated need take track that the rest of the tree must leave free. Run on this problem's round 0, the rule set
+paired by wire gave 236.2 fF with two spare sites and 222.4 fF with one, and
+the spread went from 7.38 to 6.99 ps, so the set with one spare site became a
+fourth candidate (`7de2ffa`). It is kept in every round, and the worst spread
+per round was 11.79, 8.09, 26.59, 9.95, 7.73, 9.17, 12.17 and 8.63 ps (round
+4 kept). The kept trunk has 42 buffers against 49 and 228.4 fF in the engine
+against 234.5 fF.
+
+```text
+clock    mode  corner  pins  low growth  pin               high growth  pin               growth
+clk_noc  func  fast       9      +0.22  u_router_1_1/clk       +1.37  u_spm_2/clk_net     1.15
+clk_noc  func  slow       9      +0.50  u_router_1_1/clk       +2.43  u_spm_2/clk_net     1.93
+clk_noc  sync  fast      12      +0.22  u_router_1_1/clk       +1.58  u_spm_2/clk_core    1.36
+clk_noc  sync  slow      12      +0.50  u_router_1_1/clk       +2.88  u_spm_2/clk_core    2.38
+clk_spm  func  fast       3      +1.09  u_spm_0/clk_core       +1.28  u_spm_1/clk_core    0.19
+clk_spm  func  slow       3      +1.74  u_spm_0/clk_core       +2.10  u_spm_2/clk_core    0.36
+```
+
+The routed trunk is 236.4 fF, 1.1 fF over the limit. Routing added 4.0 fF
+of wire capacitance to the 198.3 fF of the tool's last extraction, 0.35 fF of
+it as coupling to signal nets. The largest share is `dome_net_25` (20.50 to
+22.00 fF), whose 60 um M8 run at y = 194.7 um is crossed by 114 M7 signal
+wires between the routers of columns 1 and 2. The tool extracts the trunk
+before signal routing, so it cannot see those crossings. The tool reported
+one trunk input over its own slew check in the kept round (`dome_buf_2/A`,
+52.7 ps at slow); routed it is within the 60 ps limit (worst 53.1 ps).
+
 ## Trunk
 
 | clock | M7 um | M8 um | buffers | capacitance (engine) | trunk latency at slow, port to pin |
 |---|---|---|---|---|---|
-| clk_noc | 964 | 929 | 48 | 221.4 fF | 466 to 533 ps |
-| clk_spm | 229 | 324 | 8 | 59.5 fF | 306 to 311 ps |
+| clk_noc, run B | 964 | 929 | 48 | 221.4 fF | 466 to 533 ps |
+| clk_spm, run B | 229 | 324 | 8 | 59.5 fF | 306 to 311 ps |
+| clk_noc, run C | 998 | 877 | 41 | 215.3 fF | 447 to 521 ps |
+| clk_spm, run C | 237 | 298 | 6 | 55.3 fF | 274 to 276 ps |
 
-The mux tree counts under both clocks (49 buffers in all). Against the
+The mux tree counts under both clocks (49 buffers in all in run B, 42 in
+run C). Against the
 baseline's routed clock nets, measured the same way on both routed databases
 (wire from the routed DEF of the nets that the capacitance measurement
 counts, latency as the routed rising arrival at the partition pins):
 
-| figure | baseline | run B |
-|---|---|---|
-| wire on M7 / M8 (um) | 773 / 753 | 1,085 / 935 |
-| wire on M5 / M6 (um) | 187 / 301 | 6 / 4 |
-| wire on M2 to M4 (um) | 34 | 82 |
-| buffers, mux excluded | 32 | 49 |
-| capacitance at slow, wire + pins (fF) | 223.9 + 37.5 | 207.9 + 36.6 |
-| clk_noc latency, slow / fast (ps) | 262 to 427 / 169 to 243 | 459 to 532 / 245 to 285 |
-| clk_spm latency, slow / fast (ps) | 157 to 167 / 88 to 94 | 301 to 306 / 160 to 163 |
+| figure | baseline | run B | run C |
+|---|---|---|---|
+| wire on M7 / M8 (um) | 773 / 753 | 1,085 / 935 | 1,119 / 883 |
+| wire on M5 / M6 (um) | 187 / 301 | 6 / 4 | 5 / 3 |
+| wire on M2 to M4 (um) | 34 | 82 | 71 |
+| buffers, mux excluded | 32 | 49 | 42 |
+| capacitance at slow, wire + pins (fF) | 223.9 + 37.5 | 207.9 + 36.6 | 202.3 + 34.1 |
+| clk_noc latency, slow / fast (ps) | 262 to 427 / 169 to 243 | 459 to 532 / 245 to 285 | 443 to 520 / 236 to 275 |
+| clk_spm latency, slow / fast (ps) | 157 to 167 / 88 to 94 | 301 to 306 / 160 to 163 | 269 to 271 / 145 to 147 |
 
 The stock tree reaches its pins up to 105 ps sooner at slow because it leaves
 the partitions' insertion unbalanced. It draws about as much wire (2,050 um
 against 2,110 um), a quarter of it on M5 and M6, with fewer and larger
 buffers (24 `BUFx8` and 5 `BUFx24` among 32). Against the trunk
 of `81f20a7` (1,035 um of M7 and 1,255 um of M8 for `clk_noc`, 486 to 562 ps)
-the network clock's tree is 397 um shorter and about 25 ps faster. The
+run B's network clock tree is 397 um shorter and about 25 ps faster. The
 placement picture drawn from run B's `route.odb` by `flow/dome/picture.tcl`
 equals `trunk_latency.png` byte for byte, since that run drew the same trunk.
+`candidate_trunks.png` is drawn the same way from run C.
 
 ## What is still missed
 
-The trunk capacitance is 9.2 fF over its limit. The cause is the one in the
-README's known issues: the mux input sets the target, and the tree carries
-latency and detours that a Steiner tree over the same pins would not need.
+The trunk capacitance of run C is 1.1 fF over its limit. The signal wiring
+that crosses the trunk adds 4.0 fF after the tool, and the tree itself still
+carries latency and detours that a Steiner tree over the same pins would not
+need, because the mux input sets the target (README, known issues).
 
 ## KLayout deck
 
 `make drc ARR=first` (wiring rules, as in `drc_full.md`) counts 348,200
-markers on run B's top against the baseline's 347,524, which is unchanged.
-390 markers are new on trunk nets, against 386 on the trunk of `2f703b0`,
-all in the classes that `drc_trunk.md` traces to the deck's own coding of
-the rules (M8 spacing and width, V5.M6.AUX.2 and V7.M8.AUX.2). Signal wiring adds more of the same classes
+markers on run B's top and 347,845 on run C's, against the baseline's
+347,524, which is unchanged. 390 and 346 markers are new on trunk nets,
+against 386 on the trunk of `2f703b0`, all in the classes that `drc_trunk.md`
+traces to the deck's own coding of the rules (M8 spacing and width,
+V5.M6.AUX.2 and V7.M8.AUX.2). Signal wiring adds more of the same classes
 than before, because the wider keep-out moves some of it up to M9:
 
-| rule, signal nets | baseline | run B |
-|---|---|---|
-| M8.S.8 | 50 | 68 |
-| M8.W.3 | 158 | 206 |
-| M9.S.8 | 9 | 35 |
-| M9.W.2 | 18 | 36 |
-| V7.M8.AUX.2 | 698 | 829 |
-| V8.M8.EN.1 | 17 | 49 |
+| rule, signal nets | baseline | run B | run C |
+|---|---|---|---|
+| M8.S.8 | 50 | 68 | 58 |
+| M8.W.3 | 158 | 206 | 180 |
+| M9.S.8 | 9 | 35 | 27 |
+| M9.W.2 | 18 | 36 | 24 |
+| V7.M8.AUX.2 | 698 | 829 | 783 |
+| V8.M8.EN.1 | 17 | 49 | 35 |
 
 The router's own check and signoff's routing check pass on both tops.
 
@@ -236,9 +276,9 @@ band one layer down had not (`growth_trace.md`).
 ## Not run or not checked
 
 The keep-out was widened after run A without a run on the reduced
-arrangement, and CI was the first. `make ir ARR=first` on run B's top and
-the baseline gave the figures of release 1.0 again (top VDD 4.06% at slow and
-3.65% at fast on both, against the 2% share).
+arrangement, and CI was the first. `make ir ARR=first` on the tops of runs B
+and C and the baseline gave the figures of release 1.0 again (top VDD 4.06%
+at slow and 3.65% at fast on each, against the 2% share).
 
 ## Engine time
 
@@ -255,5 +295,5 @@ byte.
 | one correction round, wall / CPU (s) | 111 / 213 | 77 / 147 |
 | tool, 8 rounds (s) | 874 | 663 |
 
-The tool stays within its 20 minute aim, with less room than the 357 s of
-one candidate.
+Run C, with the fourth candidate, took 699 s in the tool. It stays within
+its 20 minute aim, with less room than the 357 s of one candidate.

@@ -130,7 +130,11 @@ and the engine tests took 256 s against 227 s.
 
 CI on a clean clone of `3808a51`, whose engine times its trees faster with
 the same solutions, passed the same 25 steps with the same verdicts in 666 s
-(engine tests 210 s, faults 277 s) on a quiet machine.
+(engine tests 210 s, faults 277 s) on a quiet machine. CI on a clean clone
+of `7de2ffa`, with the fourth candidate, passed them again in 828 s, with a
+KLayout run and a static IR-drop run of the first arrangement beside it, and
+gave the same reduced-arrangement figures, since the reduced problem keeps
+the same candidate.
 
 ## Not checked
 
