@@ -140,7 +140,7 @@ Missed bars and failing checks:
    about 250 ps therefore needs low-ratio delay from wire or low-ratio stage
    chains. The tree also carries more latency than the die needs: the mux
    input, with about 394 ps at slow behind it, sets the target, so the tree
-   reaches its routers near 690 ps (insertion included) where about 500 ps
+   reaches its routers near 670 ps (insertion included) where about 500 ps
    would do, and the detours and stages that make up the difference cost
    wire (`runs/trunk_latency.md`). Attempts: private branches per sink
    (335.7 fF), the shared tree (267.2 fF on the earlier grid, 287.7 fF at
