@@ -1,12 +1,15 @@
 # Engine, front-end and self tests, and the planted faults
 
-.PHONY: engine-test frontend-test test-selftest faults faults-draw
+.PHONY: engine-test frontend-test incremental-test test-selftest faults faults-draw
 
 engine-test: engine
 	bash tests/engine/run.sh engine frontend
 
 frontend-test: engine
 	bash tests/engine/run.sh frontend
+
+incremental-test: engine
+	bash tests/engine/run.sh incremental
 
 test-selftest:
 	bash tests/engine/run.sh selftest

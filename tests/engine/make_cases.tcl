@@ -64,14 +64,14 @@ proc fmt {value} {
 
 # pins: {pin capacitance slow_insertion fast_insertion} with insertion at 40 ps
 # input transition. options: unequal (min arc 5 ps early), noarc PIN,
-# corners LIST.
+# corners LIST, file NAME (another view of the master, for uses_models).
 proc model {master pins args} {
     global cases_dir model_files
-    array set option {unequal 0 noarc {} corners {slow fast}}
+    array set option [list unequal 0 noarc {} corners {slow fast} file $master]
     array set option $args
     foreach corner $option(corners) {
         set slope [expr {$corner eq "slow" ? 0.25 : 0.12}]
-        set path [file join $cases_dir models ${master}_$corner.lib]
+        set path [file join $cases_dir models $option(file)_$corner.lib]
         set out [open $path w]
         puts $out "library (${master}_$corner) {"
         puts $out "  delay_model : table_lookup;"
@@ -131,7 +131,7 @@ proc model {master pins args} {
         puts $out "  }"
         puts $out "}"
         close $out
-        dict set model_files $master $corner "@CASES@/models/${master}_$corner.lib"
+        dict set model_files $option(file) $corner "@CASES@/models/$option(file)_$corner.lib"
     }
 }
 
@@ -172,6 +172,7 @@ proc blockage {layers x0 y0 x1 y1 kind owner} {
     foreach layer $layers { lappend ::case(blockages) [list $layer $x0 $y0 $x1 $y1 $kind $owner] }
 }
 
+# Masters whose models are read from another view: MASTER FILE ...
 proc uses_models {args} { set ::case(models) $args }
 
 # Raw records appended at the end, and record kinds left out
@@ -322,8 +323,9 @@ proc write_problem {} {
         lappend lines "liberty $corner @FLOW_HOME@/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz"
         lappend lines "liberty $corner @FLOW_HOME@/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_${process}_nldm_211120.lib.gz"
         foreach master [dict keys $masters_used] {
-            if {[dict exists $model_files $master $corner]} {
-                lappend lines "model $master $corner [dict get $model_files $master $corner]"
+            set view [expr {[dict exists $case(models) $master] ? [dict get $case(models) $master] : $master}]
+            if {[dict exists $model_files $view $corner]} {
+                lappend lines "model $master $corner [dict get $model_files $view $corner]"
             }
         }
     }
@@ -839,3 +841,57 @@ write_def soc_fe FN
 write_def soc_fe_r90 W
 write_def soc_fe_steep FN blk_stub_steep
 write_def soc_fe_mux FN blk_stub 1
+
+# Incremental runs
+
+# Each changed problem is solved against the base problem and the engine's
+# own solution of it, so only the base and the changed views are written.
+# Raised views add 18 ps at SS and 10 ps at FF, the ratio of a delay stage,
+# so that a trunk that moves its targets can still meet both corners.
+file mkdir [file join $cases_dir incremental]
+
+model blk_tile {{ck 4.0 60.0 33.4}}
+model blk_tile {{ck 4.0 78.0 43.4}} file blk_tile_slower
+model blk_core {{ck 4.0 198.0 110.0}} file blk_core_slower
+model blk_mem {{ck_net 3.0 140.0 79.4} {ck_loc 2.5 130.0 74.4}} file blk_mem_faster
+
+# Four tiles 120 ps (SS) earlier than two cores beside them. The tiles share
+# their padding above the point where they part.
+proc padded_group_floorplan {} {
+    die 0 0 230 130
+    master blk_tile 60 30 {{ck 48.000 27.000 54.000 27.064}} {{16 4 44 22}}
+    master blk_core 60 36 {{ck 1.000 18.000 7.000 18.064}} {{30 8 54 28}}
+    place u_tile_0 blk_tile 10 14 N
+    place u_tile_1 blk_tile 82 14 MY
+    place u_tile_2 blk_tile 10 86 MX
+    place u_tile_3 blk_tile 82 86 MY
+    place u_core_0 blk_core 160 14 N
+    place u_core_1 blk_core 160 82 MX
+    clock clk_a 1000 south 150
+    mode func sel 0
+    foreach pin {u_tile_0/ck u_tile_1/ck u_tile_2/ck u_tile_3/ck u_core_0/ck u_core_1/ck} { reach $pin func clk_a - }
+}
+
+foreach {name views text} {
+    padded_group {} "four tiles that share their padding, beside two cores"
+    padded_group_slow_core {blk_core blk_core_slower} "the cores 18/10 ps slower, their paths without padding"
+    padded_group_slow_tile {blk_tile blk_tile_slower} "all four tiles 18/10 ps slower, behind their shared padding"
+} {
+    begin_case incremental/$name soc_l
+    header $text
+    padded_group_floorplan
+    uses_models {*}$views
+    write_problem
+}
+
+begin_case incremental/two_clocks_mux_fast_mem soc_a
+header "two_clocks_mux with both memory pins 10/5.6 ps earlier in a new view of blk_mem"
+core_and_memory_floorplan
+clock clk_a 1000 south 74
+clock clk_b 1000 north 72
+mux u_mux 72.036 150 {A1 clk_b B1 clk_a}
+mode func sel 0
+mode sync sel 1
+core_and_memory_reach
+uses_models blk_mem blk_mem_faster
+write_problem

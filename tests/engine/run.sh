@@ -20,7 +20,7 @@ while [[ $# -gt 0 ]]; do
     esac
 done
 if [[ ${#suites[@]} -eq 0 ]]; then
-    echo "usage: run.sh [--engine PATH] [--misses FILE] [--only TEST]... engine|frontend|selftest..." >&2
+    echo "usage: run.sh [--engine PATH] [--misses FILE] [--only TEST]... engine|frontend|incremental|selftest..." >&2
     exit 2
 fi
 

@@ -1155,8 +1155,9 @@ proc draw {text} {
     return [expr {([zlib crc32 $text] % 20001) / 10000.0 - 1.0}]
 }
 
-# Command line
+# Command line, unless another checker sources the procedures above
 
+if {[info exists checker_library]} return
 set command [lindex $argv 0]
 set args [lrange $argv 1 end]
 switch -- $command {

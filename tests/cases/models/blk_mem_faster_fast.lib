@@ -1,0 +1,87 @@
+library (blk_mem_fast) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1, ff);
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1pW";
+  nom_process : 1;
+  nom_voltage : 0.77;
+  nom_temperature : 0;
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  lu_table_template (insertion_by_slew) {
+    variable_1 : input_net_transition;
+    index_1 ("10, 20, 40, 60, 80");
+  }
+  cell (blk_mem) {
+    is_macro_cell : true;
+    dont_touch : true;
+    dont_use : true;
+    pin (ck_net) {
+      direction : input;
+      clock : true;
+      capacitance : 3.0;
+      timing () {
+        timing_type : min_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("75.80, 77.00, 79.40, 81.80, 84.20");
+        }
+        cell_fall (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("78.80, 80.00, 82.40, 84.80, 87.20");
+        }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("75.80, 77.00, 79.40, 81.80, 84.20");
+        }
+        cell_fall (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("78.80, 80.00, 82.40, 84.80, 87.20");
+        }
+      }
+    }
+    pin (ck_loc) {
+      direction : input;
+      clock : true;
+      capacitance : 2.5;
+      timing () {
+        timing_type : min_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("70.80, 72.00, 74.40, 76.80, 79.20");
+        }
+        cell_fall (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("73.80, 75.00, 77.40, 79.80, 82.20");
+        }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("70.80, 72.00, 74.40, 76.80, 79.20");
+        }
+        cell_fall (insertion_by_slew) {
+          index_1 ("10, 20, 40, 60, 80");
+          values ("73.80, 75.00, 77.40, 79.80, 82.20");
+        }
+      }
+    }
+  }
+}
