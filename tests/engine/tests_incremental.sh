@@ -421,3 +421,102 @@ test_incremental_reject_base_misfit() {
         --base-problem "$base/problem.txt" --base "$other/solution.txt"
     [[ -z $why ]]
 }
+
+# The checker against hand-edited solutions: the base trunk with the records
+# of an unchanged run passes, and each edit fails the check that it breaks
+
+# checker_case DIR PROBLEM SOLUTION EDIT: DIR/problem.txt and an edited
+# DIR/solution.txt, from the base trunk and the stand-in's records
+checker_case() {
+    local dir=$1 problem=$2 edit=$3
+    mkdir -p "$dir"
+    cp "$problem" "$dir/problem.txt"
+    { cat "$base/solution.txt"
+      tclsh "$incremental" stand-in "$base/problem.txt" "$base/solution.txt" "$dir/problem.txt" "$base/solution.txt"; } |
+        awk "$edit" >"$dir/solution.txt"
+}
+
+# checker_expect DIR pass|fail COMMAND [ARGS]
+checker_expect() {
+    local dir=$1 want=$2 command=$3
+    shift 3
+    if tclsh "$incremental" "$command" "$base/problem.txt" "$base/solution.txt" "$dir/problem.txt" "$dir/solution.txt" "$@" \
+        >"$dir/$command.txt" 2>&1; then
+        [[ $want == pass ]] || note "$(basename "$dir"): $command passed"
+    else
+        [[ $want == fail ]] || note "$(basename "$dir"): $command failed, $(grep -v ' moved \| fell \|: latest \| shared \| subtree at ' "$dir/$command.txt" | head -n 2 | paste -sd';' -)"
+    fi
+}
+
+add_test incremental incremental_checker_selftest
+test_incremental_checker_selftest() {
+    local dir=$scratch/incremental/checker copy='{ print }' stage slow_tile
+    incremental_base incremental/padded_group || return 1
+    slow_tile=$scratch/incremental/checker/slow_tile.txt
+    mkdir -p "$dir"
+    render incremental/padded_group_slow_tile "$slow_tile" || return 1
+    stage=$(awk '$1 == "load" && $3 == "u_tile_3/ck" { net = $2 } $1 == "net" { driver[$2] = $3 }
+        END { cell = driver[net]; sub(/\/.*/, "", cell); print cell }' "$base/solution.txt")
+
+    checker_case "$dir/same" "$base/problem.txt" "$copy"
+    for command in records unchanged released kept-trunk; do checker_expect "$dir/same" pass "$command"; done
+    checker_expect "$dir/same" pass kept-trunk strict
+    checker_expect "$dir/same" fail released u_tile_0/ck
+    checker_expect "$dir/same" fail shift
+    checker_expect "$dir/same" fail trunk-drop 14.0 6.0 u_tile_0/ck
+
+    # A kept cell one site off, a record left out, a wrong figure, another base
+    checker_case "$dir/moved_cell" "$base/problem.txt" "\$1 == \"cell\" && \$2 == \"$stage\" { \$4 = sprintf(\"%.3f\", \$4 + 0.054) } { print }"
+    checker_expect "$dir/moved_cell" fail records
+    checker_expect "$dir/moved_cell" fail unchanged
+    checker_expect "$dir/moved_cell" fail kept-trunk strict
+    checker_case "$dir/no_delta" "$base/problem.txt" '$1 == "delta" && $2 == "cell" && !done { done = 1; next } { print }'
+    checker_expect "$dir/no_delta" fail records
+    checker_case "$dir/figures" "$base/problem.txt" '$1 == "incremental" { $3 = $3 - 1 } { print }'
+    checker_expect "$dir/figures" fail records
+    checker_case "$dir/base_round" "$base/problem.txt" '$1 == "base" { $2 = 1 } { print }'
+    checker_expect "$dir/base_round" fail records
+
+    # A stage added in front of a kept tile
+    checker_case "$dir/stage" "$base/problem.txt" "\$1 == \"cell\" && \$2 == \"$stage\" { print \"cell dome_buf_99\", \$3, sprintf(\"%.3f\", \$4 + 2.16), \$5, \$6 } { print }"
+    checker_expect "$dir/stage" fail unchanged
+    checker_expect "$dir/stage" fail records
+
+    # Sinks of one unchanged subtree moved apart, by 0.3 ps (within the merge
+    # tolerance) and by 1 ps
+    checker_case "$dir/apart_small" "$base/problem.txt" '$1 == "predict" && $2 == "u_tile_0/ck" { $5 = sprintf("%.2f", $5 + 0.3) } { print }'
+    checker_expect "$dir/apart_small" pass kept-trunk
+    checker_case "$dir/apart" "$base/problem.txt" '$1 == "predict" && $2 == "u_tile_0/ck" { $5 = sprintf("%.2f", $5 + 1.0) } { print }'
+    checker_expect "$dir/apart" fail kept-trunk
+
+    # Every sink 10 ps later with its shift, one shift left out, one 3 ps off
+    local later='$1 == "predict" { $5 = sprintf("%.2f", $5 + 10) } { print } END { print "shift clk_a func slow 10.00 added at the roots of unchanged subtrees"; print "shift clk_a func fast 10.00 added at the roots of unchanged subtrees" }'
+    checker_case "$dir/shifted" "$base/problem.txt" "$later"
+    checker_expect "$dir/shifted" pass shift
+    checker_expect "$dir/shifted" fail latency-kept 2.0
+    checker_case "$dir/shift_missing" "$base/problem.txt" "${later/; print \"shift clk_a func fast*\" \}/ \}}"
+    checker_expect "$dir/shift_missing" fail shift
+    checker_case "$dir/shift_off" "$base/problem.txt" "${later/func slow 10.00/func slow 13.00}"
+    checker_expect "$dir/shift_off" fail shift
+    checker_case "$dir/later_small" "$base/problem.txt" '$1 == "predict" { $5 = sprintf("%.2f", $5 + 1.5) } { print }'
+    checker_expect "$dir/later_small" pass latency-kept 2.0
+
+    # Slower tiles on the same trunk: their trunk part falls by 18/10 ps, and
+    # a tile with a changed view that is kept
+    checker_case "$dir/slow_tile" "$slow_tile" "$copy"
+    checker_expect "$dir/slow_tile" pass records
+    checker_expect "$dir/slow_tile" pass trunk-drop 14.0 6.0 u_tile_0/ck u_tile_1/ck u_tile_2/ck u_tile_3/ck
+    checker_expect "$dir/slow_tile" fail trunk-drop 20.0 6.0 u_tile_0/ck
+    checker_case "$dir/slow_tile_kept" "$slow_tile" '$1 == "delta" && $2 == "sink" && $4 == "u_tile_0/ck" { $0 = "delta sink kept u_tile_0/ck u_tile_0/ck" } { print }'
+    checker_expect "$dir/slow_tile_kept" fail records
+
+    # The moved port on its old driver, and hung from the driver above
+    incremental_base shared_driver_a || return 1
+    render shared_driver_b "$dir/port.txt" || return 1
+    local sibling='$1 == "delta" && $2 == "sink" && $4 == "u_left/ck" { $0 = "delta sink kept u_left/ck u_left/ck" }'
+    checker_case "$dir/port" "$dir/port.txt" "$sibling { print }"
+    checker_expect "$dir/port" pass shared-driver u_next/ck
+    checker_case "$dir/port_above" "$dir/port.txt" "$sibling"' $1 == "load" && $3 == "u_next/ck" { $2 = "dome_net_1" } { print }'
+    checker_expect "$dir/port_above" fail shared-driver u_next/ck
+    [[ -z $why ]]
+}
