@@ -3,8 +3,9 @@ read_db $::env(DOME_EDIT_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [ord::get_db_tech]
-set edit $::env(DOME_EDIT)
 
+# Several edits are separated by semicolons
+foreach edit [split $::env(DOME_EDIT) ";"] {
 switch [lindex $edit 0] {
     move {
         lassign $edit - name dx
@@ -35,8 +36,17 @@ switch [lindex $edit 0] {
         lassign $edit - layer x0 y0 x1 y1
         odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
     }
+    orient {
+        lassign $edit - name orient
+        set inst [$block findInst $name]
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocationOrient $orient
+        $inst setPlacementStatus $status
+    }
     default {
         error "unknown edit '$edit'"
     }
+}
 }
 write_db $::env(DOME_EDIT_OUT)

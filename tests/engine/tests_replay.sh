@@ -31,6 +31,17 @@ replay_base() {
 # start database edited by EDIT (none for an unedited copy), leaves the
 # status in $status
 replay_edited() {
+    local dir=$1
+    edited_start "$@" || return 1
+    DOME_START=$dir/start.odb DOME_CHANGES=$replay_base/out/changes.tcl DOME_OUT=$dir/trunk.odb timeout 300 \
+        openroad -no_init -no_splash -exit "$root/flow/dome/replay.tcl" >"$dir/log" 2>&1
+    status=$?
+    [[ $status -ne 124 ]] || { note "the replay ran past 300 s"; return 1; }
+}
+
+# edited_start DIR EDIT: DIR/start.odb, a copy of the base start database
+# edited by EDIT, in an emptied DIR
+edited_start() {
     local dir=$1 edit=$2
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -45,10 +56,6 @@ replay_edited() {
             return 1
         fi
     fi
-    DOME_START=$dir/start.odb DOME_CHANGES=$replay_base/out/changes.tcl DOME_OUT=$dir/trunk.odb timeout 300 \
-        openroad -no_init -no_splash -exit "$root/flow/dome/replay.tcl" >"$dir/log" 2>&1
-    status=$?
-    [[ $status -ne 124 ]] || { note "the replay ran past 300 s"; return 1; }
 }
 
 # replay_stopped DIR PATTERN: the replay stopped with a message matching
