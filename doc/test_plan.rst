@@ -736,6 +736,118 @@ the test again on its runs with one round left and none. For ``stall_stop`` we g
 stall count, and the test passed on it. Without the restart after a rebuild
 the copy stopped after round 3 in the second variant, and the test failed.
 
+Incremental mode
+================
+
+An incremental engine run solves a changed problem against a base problem and
+the engine's own round-0 solution of it (``--base-problem``, ``--base`` and
+``--released``). The suite ``incremental`` (``make incremental-test``) holds
+these tests. The changed problems are written by ``make_cases.tcl`` into
+``tests/cases/incremental/``, except where the change depends on the base
+trunk (a taken site, a blockage over a wire), which the test derives from the
+base solution at run time. ``tests/engine/incremental.tcl`` reads both runs
+and checks the ``base``, ``delta``, ``shift`` and ``incremental`` records
+against the two trunks in every test that solves. A kept cell must have its
+base site and master, a kept net its driver site, loads, wires and vias, and
+the figures of the ``incremental`` record must follow from the ``delta``
+records. A sink whose record or model differs from the base problem is never
+kept.
+
+============================================ ============================================================ ======== ============
+test                                         what it shows                                                covers   status
+============================================ ============================================================ ======== ============
+``incremental_r5_moved_port``                ``shared_driver_b`` against ``shared_driver_a``: exit 0 and  R5       listed miss
+                                             legal, only ``u_next/ck`` released, its branch hangs from
+                                             the driver it shared with ``u_left/ck``, a kept sibling
+                                             whose path changed has a new prediction, every unchanged
+                                             subtree is kept whole and no target moves
+``incremental_r26_rule_kept``                the same run keeps the base ``rule`` record and its log      R26      listed miss
+                                             names no other rule set
+``incremental_r7_slower_partition``          ``padded_group`` with the cores 18/10 ps slower and no       R7       listed miss
+                                             stage on their paths: the cores released, a ``shift`` per
+                                             mode and corner, each kept sink moved by its shift, the
+                                             tiles' subtree kept below its fork
+``incremental_r30_shared_padding``           all four tiles 18/10 ps slower behind their shared stage:    R30      listed miss
+                                             no ``shift``, no clock's latest prediction later by more
+                                             than 2 ps, each tile's trunk part at least 14/6 ps shorter,
+                                             the cores' subtree kept whole
+``incremental_changed_view``                 ``two_clocks_mux`` with a ``blk_mem`` view 10/5.6 ps         R27      listed miss
+                                             earlier: exactly the four memory pins released, the cores'
+                                             subtrees kept whole, no ``shift``
+``incremental_unchanged``                    four cases solved against themselves, with and without an    R20      listed miss
+                                             empty released list: the same cells, nets, wires and vias,
+                                             predictions within 0.05 ps, every sink kept, no ``shift``
+``incremental_r14_site_taken``               the site of the buffer above ``u_tile_0/ck`` taken out of    R14, R31 listed miss
+                                             the free runs: exactly the sinks below it released, no cell
+                                             on that site, the rest kept whole
+``incremental_r20_site_taken_record``        the same site named taken by a ``cell`` record of the        R20      listed miss
+                                             released list instead
+``incremental_r20_blockage_under_wire``      a 2 um M7 keep-out over the longest M7 wire of another       R14, R20 listed miss
+                                             branch: exactly the sinks below the nets it crosses released
+``incremental_r20_obstructed_wire_record``   that net named by a ``net`` record instead, and              R20      listed miss
+                                             never kept
+``incremental_reject_*``                     ``--base`` or ``--base-problem`` alone, ``--released``       format   listed miss
+                                             without them or missing, a released line of an unknown kind
+                                             or without a name, a base solution with a knob record left
+                                             out or from another problem: exit 2, a message, nothing
+                                             written, while the same command line made right solves
+``incremental_checker_selftest``             the checker on hand-edited solutions (below)                 format   passing
+``replay_buffer_master_changed``             an existing buffer master with an extra M1 obstruction       R27      passing
+                                             stops the replay, naming the master
+``replay_instance_mirrored``                 ``u_b`` mirrored in place stops the replay                   R27      passing
+``replay_moved_beside_changed_view``         ``u_b`` moved while ``blk_stub`` changed its view stops the  R27      passing
+                                             replay instead of releasing
+``replay_tracks_reserved_otherwise``         another M8 phase in the track file stops the replay          R27      passing
+``replay_trunk_present``                     a database that already holds the trunk is refused           R20      passing
+``frontend_incremental_*``                   ``-incremental`` on the replay tests' base run: a moved      R20,     listed miss
+                                             ``u_b`` stops before anything is written or the engine       R27
+                                             runs, an unchanged database releases nothing and gives the
+                                             base trunk in round 0, a changed ``blk_stub`` releases
+                                             ``u_a/ck`` only, and every solve gets the base run and
+                                             ``released.txt``
+============================================ ============================================================ ======== ============
+
+``padded_group`` places four tiles whose insertion is 120/66.6 ps (SS/FF)
+below that of two cores beside them, with the clock port between the two
+groups. The present engine gives the tiles one stage above their fork and
+the cores a path without stages, and the tests check both before they run,
+so a base trunk of another shape fails them instead of passing them
+vacuously. The raised views add 18/10 ps, the ratio of a delay stage, so that
+a correct trunk can meet both corners after the change.
+
+The figures come from the specification's tolerances. The sinks of one
+unchanged subtree must move together within the 0.5 ps merge tolerance,
+because delay added at its root reaches all of them alike. A kept sink must
+move by its clock's ``shift`` within 2 ps, half the 4 ps stop spread. Where
+no target moves, the latest prediction may rise by that much through the
+re-timed siblings, far less than the 15 ps that the failing case of R30
+added, and the tiles' trunk part must fall by the raise less the stop spread.
+The rule that a rebuilt branch keeps its load on the shared driver or gets
+an isolating buffer is checked as the branch still hanging from that driver,
+directly or through an added buffer.
+
+The self test builds, from the round-0 trunk of ``padded_group``, a solution
+with the records of an unchanged run, which passes every check, and breaks
+it one way at a time: a kept cell one site off (``records``, ``unchanged``,
+``kept-trunk``), a missing ``delta``, a wrong figure, another base round, an
+added stage, one tile 1 ps later (``kept-trunk``; 0.3 ps passes), every sink
+10 ps later with one ``shift`` left out or 3 ps off, a target 3 ps later
+(1.5 ps passes), a tile with a changed view kept, and ``u_next/ck`` hung from
+the driver above its old one. Each fails the check that it breaks.
+
+All the engine tests fail on the present engine, which refuses
+``--base-problem``, and are listed. The reject tests would pass on such an
+engine, so each makes a control run that must solve. We also ran the suite
+on ``tests/engine/incremental_stand_in.sh``, which builds the changed
+problem from scratch and adds the records that such a rebuild gives. Only
+``incremental_unchanged`` passed there. The moved port, the site and wire
+cases and the changed view failed on sinks released that must be kept, the
+R26 test on another rule set and three other candidates in the log, the R7
+test without any kept sink, and the reject tests on exit 0. The replay tests
+failed on a copy of the change list's checks with the buffer obstructions,
+the orientation or the "already holds" test left out, and with only part of
+the track file's checksum kept.
+
 Open items
 ==========
 
@@ -747,7 +859,6 @@ Open items
   misses.
 * The engine's RC is compared with OpenRCX per trunk net in the dome path's
   ``rc`` step (``flow/dome/trunk_rc.tcl``), which reports but does not fail.
-  The incremental mode (R5, R7) has no test, because it is not built.
 * The loop tests judge the engine against a stand-in timer and the placed
   mux against its own figures, not the timer's. How far the mux moves the
   trunk on a timed run is left to the run records.

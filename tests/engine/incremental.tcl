@@ -223,6 +223,7 @@ proc changed_sinks {} {
 }
 
 proc report {bad} {
+    if {[llength $bad]} { puts "violations:" }
     foreach line [lrange $bad 0 29] { puts "  $line" }
     if {[llength $bad] > 30} { puts "  ... [expr {[llength $bad] - 30}] more" }
     exit [expr {[llength $bad] > 0}]
@@ -343,22 +344,32 @@ proc check_records {} {
         } else {
             set kept_cells 0
             set kept_nets {}
-            set kept_sinks 0
+            set kept_objects {}
             foreach item $I(delta) {
                 lassign $item - object action name
                 if {$action ne "kept"} continue
+                dict set kept_objects "$object $name" 1
                 switch -- $object {
                     cell { incr kept_cells }
                     net { if {[dict exists $::S(nets) $name]} { lappend kept_nets $name } }
-                    sink { incr kept_sinks }
                 }
+            }
+
+            # A kept sink is untouched when every net and cell on its path is kept
+            set kept_sinks 0
+            foreach sink [kept_sinks] {
+                lassign [path_up $sink] nets cells
+                set touched 0
+                foreach net $nets { if {![dict exists $kept_objects "net $net"]} { set touched 1 } }
+                foreach cell $cells { if {![dict exists $kept_objects "cell $cell"]} { set touched 1 } }
+                if {!$touched} { incr kept_sinks }
             }
             set kept_wire [wire_total $kept_nets]
             if {$kept != $kept_cells} { lappend bad "incremental record keeps $kept cells, the delta records $kept_cells" }
             if {$base_count != [dict size $base_cells]} { lappend bad "incremental record gives $base_count base cells, the base solution has [dict size $base_cells]" }
             if {abs($kept_um - $kept_wire) > 0.05 + 0.001 * $kept_wire} { lappend bad "incremental record keeps $kept_um um of wire, the kept nets hold [format %.2f $kept_wire] um" }
             if {abs($base_um - $base_wire) > 0.05 + 0.001 * $base_wire} { lappend bad "incremental record gives $base_um um of base wire, the base solution has [format %.2f $base_wire] um" }
-            if {$untouched != $kept_sinks} { lappend bad "incremental record keeps $untouched sinks, the delta records $kept_sinks" }
+            if {$untouched != $kept_sinks} { lappend bad "incremental record gives $untouched untouched sinks, the delta records leave $kept_sinks kept sinks with a kept path" }
             if {$sinks != [dict size $::P(sinks)]} { lappend bad "incremental record gives $sinks sinks, the problem has [dict size $::P(sinks)]" }
         }
     }

@@ -46,7 +46,7 @@ incremental_check() {
     local code=$?
     echo "$output" >"$dir/$command.txt"
     if [[ $code -ne 0 ]]; then
-        note "$command: $(echo "$output" | grep -v ' moved \| fell \|: latest \| shared \| subtree at ' | head -n 4 | sed 's/^ *//' | paste -sd';' -)"
+        note "$command: $(echo "$output" | sed -n '/^violations:$/,$p' | sed '1d' | head -n 4 | sed 's/^ *//' | paste -sd';' -)"
         return 1
     fi
 }
@@ -444,7 +444,7 @@ checker_expect() {
         >"$dir/$command.txt" 2>&1; then
         [[ $want == pass ]] || note "$(basename "$dir"): $command passed"
     else
-        [[ $want == fail ]] || note "$(basename "$dir"): $command failed, $(grep -v ' moved \| fell \|: latest \| shared \| subtree at ' "$dir/$command.txt" | head -n 2 | paste -sd';' -)"
+        [[ $want == fail ]] || note "$(basename "$dir"): $command failed, $(sed -n '/^violations:$/,$p' "$dir/$command.txt" | sed '1d' | head -n 2 | paste -sd';' -)"
     fi
 }
 
