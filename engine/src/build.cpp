@@ -470,15 +470,18 @@ double Builder::estimateLoadDelay(const Trunk& trunk, const std::string& load) c
 }
 
 
-Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
+Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log, const Branch* branch) {
     const ClockNet& net = problem_.nets[netIndex];
+    const std::vector<std::string>& names = branch ? branch->loads : net.loads;
     Tree tree;
     tree.net = netIndex;
 
     // Driver
     int driverNode = -1;
     size_t slash = net.driver.find('/');
-    if (slash == std::string::npos) {
+    if (branch) {
+        driverNode = branch->node;
+    } else if (slash == std::string::npos) {
         driverNode = trunk.portNodes.at(net.driver);
     } else {
         std::string instance = net.driver.substr(0, slash), pin = net.driver.substr(slash + 1);
@@ -488,7 +491,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
         tree.sourceMux = static_cast<int>(mux - problem_.muxes.data());
         driverNode = trunk.muxPins.at({tree.sourceMux, pin}).node;
     }
-    if (net.loads.empty()) throw InputError(problem_.path + ": net " + net.name + " has no load");
+    if (names.empty()) throw InputError(problem_.path + ": net " + net.name + " has no load");
 
     // Loads and their candidate nodes
     struct Load {
@@ -499,7 +502,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
     };
     std::vector<Load> loads;
     double cx = 0, cy = 0;
-    for (auto& name : net.loads) {
+    for (auto& name : names) {
         Load load;
         load.sink = findLoadSink(problem_, name);
         if (load.sink >= 0) {
@@ -536,7 +539,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
     };
     std::vector<Subtree> subtrees;
     for (auto& load : loads) {
-        const std::string& name = net.loads[&load - loads.data()];
+        const std::string& name = names[&load - loads.data()];
         std::vector<int> free;
         for (int candidate : load.candidates)
             if (owner[candidate] < 0 && subtreeOf[candidate] < 0) free.push_back(candidate);
@@ -608,12 +611,37 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
 
     auto claim = [&](int node, int id) { subtreeOf[node] = id; };
 
+    // A run of up to `wanted` stage sites at the root of subtree `side`,
+    // entered from towards (x, y); the run's far end becomes the root.
+    auto stageRun = [&](int side, int wanted, double x, double y, std::vector<int>& drops) {
+        std::vector<int> roots;
+        for (size_t n = 0; n < count; ++n)
+            if (subtreeOf[n] >= 0 && static_cast<int>(n) != subtrees[side].root && owner[n] < 0) {
+                owner[n] = netIndex;
+                roots.push_back(static_cast<int>(n));
+            }
+        std::vector<int> chain, lead;
+        bool found = dropRun({subtrees[side].root}, wanted, 40.0, x, y, chain, drops, lead);
+        for (int n : roots) owner[n] = -1;
+        if (!found) return false;
+        std::vector<int> run = chain;
+        run.insert(run.end(), lead.begin() + 1, lead.end());
+        for (size_t i = 1; i < run.size(); ++i) parent[run[i]] = run[i - 1];
+        parent[run.front()] = -1;
+        for (int n : run) subtreeOf[n] = side;
+        double length = 0;
+        for (size_t i = 1; i < run.size(); ++i) length += graph_.distanceAlong(run[i - 1], run[i]);
+        subtrees[side].root = run.front();
+        subtrees[side].delay += delayPerUm_ * length;
+        return true;
+    };
+
     // Where the engine places the mux, the load with the most latency behind
     // it is joined to the port first, by the shortest free route, and the
     // other loads are merged among themselves and balanced to it.
     std::vector<int> spine;
     int latest = -1;
-    if (problem_.placesMux() && tree.sourceMux < 0 && loads.size() > 1) {
+    if (problem_.placesMux() && !branch && tree.sourceMux < 0 && loads.size() > 1) {
         for (size_t i = 0; i < loads.size(); ++i) {
             if (loads[i].mux >= 0 && !passedMuxInput(problem_, loads[i].mux, loads[i].pin)) continue;
             if (latest < 0 || loads[i].delay > loads[latest].delay) latest = static_cast<int>(i);
@@ -772,29 +800,12 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
                 subtrees[side].staged = true;
                 double need = side == fast ? std::max(excess, 0.0) : 0.0;
                 int wanted = static_cast<int>(std::ceil(need / stageDelay_[0])) + engine_.rules.spareStages;
-                std::vector<int> roots;
-                for (size_t n = 0; n < count; ++n)
-                    if (subtreeOf[n] >= 0 && static_cast<int>(n) != subtrees[side].root && owner[n] < 0) {
-                        owner[n] = netIndex;
-                        roots.push_back(static_cast<int>(n));
-                    }
                 const Node& towards = graph_.nodes[subtrees[side == fast ? slow : fast].root];
-                std::vector<int> chain, drops, lead;
-                bool found = dropRun({subtrees[side].root}, wanted, 40.0, towards.x, towards.y, chain, drops, lead);
-                for (int n : roots) owner[n] = -1;
-                if (!found) {
+                std::vector<int> drops;
+                if (!stageRun(side, wanted, towards.x, towards.y, drops)) {
                     log << "net " << net.name << ": no run of stage sites near " << subtrees[side].name << "\n";
                     continue;
                 }
-                std::vector<int> run = chain;
-                run.insert(run.end(), lead.begin() + 1, lead.end());
-                for (size_t i = 1; i < run.size(); ++i) parent[run[i]] = run[i - 1];
-                parent[run.front()] = -1;
-                for (int n : run) subtreeOf[n] = side;
-                double length = 0;
-                for (size_t i = 1; i < run.size(); ++i) length += graph_.distanceAlong(run[i - 1], run[i]);
-                subtrees[side].root = run.front();
-                subtrees[side].delay += delayPerUm_ * length;
                 log << "net " << net.name << ": " << drops.size() << " stage sites above " << subtrees[side].name;
                 if (need > 0) log << ", " << excess << " ps short of " << subtrees[slow].name << " at the first corner";
                 log << "\n";
@@ -914,25 +925,11 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
             double need = subtrees[latest].delay + delayPerUm_ * below[path.back()] - subtrees[rest].delay -
                           delayPerUm_ * length(path);
             int wanted = static_cast<int>(std::ceil(std::max(need, 0.0) / stageDelay_[0])) + engine_.rules.spareStages;
-            std::vector<int> roots;
-            for (size_t n = 0; n < count; ++n)
-                if (subtreeOf[n] >= 0 && static_cast<int>(n) != subtrees[rest].root && owner[n] < 0) {
-                    owner[n] = netIndex;
-                    roots.push_back(static_cast<int>(n));
-                }
             const Node& towards = graph_.nodes[path.back()];
-            std::vector<int> chain, drops, lead;
-            bool found = dropRun({subtrees[rest].root}, wanted, 40.0, towards.x, towards.y, chain, drops, lead);
-            for (int n : roots) owner[n] = -1;
+            std::vector<int> drops;
+            bool found = stageRun(rest, wanted, towards.x, towards.y, drops);
             subtrees[rest].staged = true;
             if (found) {
-                std::vector<int> run = chain;
-                run.insert(run.end(), lead.begin() + 1, lead.end());
-                for (size_t i = 1; i < run.size(); ++i) parent[run[i]] = run[i - 1];
-                parent[run.front()] = -1;
-                for (int n : run) subtreeOf[n] = rest;
-                subtrees[rest].root = run.front();
-                subtrees[rest].delay += delayPerUm_ * length(run);
                 log << "net " << net.name << ": " << drops.size() << " stage sites above " << subtrees[rest].name;
                 if (need > 0) log << ", " << need << " ps short of " << subtrees[latest].name << " at the first corner";
                 log << "\n";
@@ -970,6 +967,25 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
         whole.root = spine[1];
         subtrees.push_back(whole);
         if (forcedIndex >= 0) forcedBuffer_ = spine[forcedIndex];
+    }
+
+    // A rebuilt branch gets a run of stage sites at its root, as many as the
+    // kept loads beside it are estimated to need plus the spare ones.
+    if (branch) {
+        int rest = -1;
+        for (size_t i = 0; i < subtrees.size(); ++i)
+            if (subtrees[i].alive) rest = static_cast<int>(i);
+        Subtree& group = subtrees[rest];
+        const Node& at = graph_.nodes[driverNode];
+        const Node& root = graph_.nodes[group.root];
+        double need = branch->need - group.delay - delayPerUm_ * (std::fabs(at.x - root.x) + std::fabs(at.y - root.y));
+        int wanted = static_cast<int>(std::ceil(std::max(need, 0.0) / stageDelay_[0])) + engine_.rules.spareStages;
+        std::vector<int> drops;
+        if (!group.staged && stageRun(rest, wanted, at.x, at.y, drops)) {
+            log << "net " << net.name << ": " << drops.size() << " stage sites above the rebuilt branch " << group.name;
+            if (need > 0) log << ", " << need << " ps short of the kept loads at the first corner";
+            log << "\n";
+        }
     }
 
     // Driver connection
@@ -1015,7 +1031,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
     for (size_t i = path.size() - 1; i > 0; --i) parent[path[i]] = path[i - 1];
     parent[driverNode] = -1;
     if (!repeaterChain.empty()) forcedBuffer_ = repeaterChain[repeaterChain.size() - 2];
-    if (repeaterChain.empty()) {
+    if (repeaterChain.empty() && !branch) {
         // Port: the first drop on the way to the loads that the track runs
         // straight through
         for (size_t i = 1; i + 1 < path.size(); ++i) {
@@ -1071,7 +1087,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
 }
 
 
-void Builder::buffer(Tree& tree, int netIndex) {
+void Builder::buffer(Tree& tree, int netIndex, const std::vector<char>* fixed) {
     const ClockNet& net = problem_.nets[netIndex];
     const auto& models = engine_.models;
     const size_t count = tree.nodes.size();
@@ -1118,6 +1134,7 @@ void Builder::buffer(Tree& tree, int netIndex) {
     for (auto it = order.rbegin(); it != order.rend(); ++it) {
         int index = *it;
         const TreeNode& n = tree.nodes[index];
+        const bool kept = fixed && (*fixed)[index];
         std::vector<Option> combined(1);
         if (n.sink >= 0) {
             combined[0].cap = models.sinkCap[0][n.sink];
@@ -1134,6 +1151,8 @@ void Builder::buffer(Tree& tree, int netIndex) {
             const TreeNode& c = tree.nodes[child];
             double r = edgeR(c), cap = edgeC(c);
             std::vector<Option> next;
+            Option fastest;
+            fastest.elm = -1;
             for (auto& partial : combined)
                 for (size_t o = 0; o < options[child].size(); ++o) {
                     const Option& below = options[child][o];
@@ -1145,7 +1164,11 @@ void Builder::buffer(Tree& tree, int netIndex) {
                     merged.bufferOnly = n.children.size() == 1 && n.sink < 0 && n.mux < 0 && below.bufferOnly;
                     merged.pick.push_back(static_cast<int>(o));
                     if (kLn9 * merged.elm <= target) next.push_back(merged);
+                    else if (fastest.elm < 0 || merged.elm < fastest.elm) fastest = merged;
                 }
+            // A kept net cannot be given other buffers, so it is carried on
+            // over the slew target and the final timing reports it.
+            if (next.empty() && kept && fastest.elm >= 0) next.push_back(fastest);
             prune(next, 40);
             combined.swap(next);
         }
@@ -1161,25 +1184,37 @@ void Builder::buffer(Tree& tree, int netIndex) {
         }
         bool forced = n.node == forcedBuffer_;
         std::vector<Option> all = forced ? std::vector<Option>() : combined;
+        if (kept) {
+            all = n.buffer.empty() ? combined : std::vector<Option>();
+            straight = false;
+        }
+        // The options below a buffer of this cell here, those it drives
+        // within the slew unless `any`
+        auto bufferOptions = [&](const BufferCell& buffer, bool any) {
+            std::vector<const LibCell*> cells;
+            for (int k = 0; k < corners; ++k) cells.push_back(models.cells[k].at(buffer.name));
+            double inputCap = cells[0]->pin(buffer.input)->riseCap();
+            for (auto& option : combined) {
+                if (!any && !drives(cells.data(), buffer.input, buffer.output, option, engine_.accessR(), engine_.accessC()))
+                    continue;
+                Option buffered = option;
+                buffered.cap = inputCap + engine_.accessC();
+                buffered.elm = engine_.accessR() * inputCap;
+                buffered.cost = option.cost + inputCap + 0.05;
+                buffered.pins = 1;
+                buffered.bufferOnly = true;
+                buffered.buffer = buffer.name;
+                all.push_back(buffered);
+            }
+        };
+        if (kept && !n.buffer.empty()) {
+            bufferOptions(*problem_.buffer(n.buffer), false);
+            if (all.empty()) bufferOptions(*problem_.buffer(n.buffer), true);
+        }
         if (straight) {
             for (auto& buffer : problem_.buffers) {
                 Placement placement;
-                if (!placeAt(n.node, buffer.name, placement)) continue;
-                std::vector<const LibCell*> cells;
-                for (int k = 0; k < corners; ++k) cells.push_back(models.cells[k].at(buffer.name));
-                double inputCap = cells[0]->pin(buffer.input)->riseCap();
-                for (auto& option : combined) {
-                    if (!drives(cells.data(), buffer.input, buffer.output, option, engine_.accessR(), engine_.accessC()))
-                        continue;
-                    Option buffered = option;
-                    buffered.cap = inputCap + engine_.accessC();
-                    buffered.elm = engine_.accessR() * inputCap;
-                    buffered.cost = option.cost + inputCap + 0.05;
-                    buffered.pins = 1;
-                    buffered.bufferOnly = true;
-                    buffered.buffer = buffer.name;
-                    all.push_back(buffered);
-                }
+                if (placeAt(n.node, buffer.name, placement)) bufferOptions(buffer, false);
             }
         }
         // A port's repeater may find no straight drop; the port slew check
@@ -1215,6 +1250,9 @@ void Builder::buffer(Tree& tree, int netIndex) {
             chosen = static_cast<int>(o);
         }
     }
+    if (chosen < 0 && fixed)
+        for (size_t o = 0; o < options[0].size(); ++o)
+            if (chosen < 0 || options[0][o].elm < options[0][chosen].elm) chosen = static_cast<int>(o);
     if (chosen < 0) {
         // Name the load farthest from any buffer site on its path.
         std::string worst;
@@ -1243,7 +1281,7 @@ void Builder::buffer(Tree& tree, int netIndex) {
     for (int index : order) {
         const Option& option = options[index][pick[index]];
         TreeNode& n = tree.nodes[index];
-        if (!option.buffer.empty()) {
+        if (!option.buffer.empty() && !(fixed && (*fixed)[index])) {
             // A neighbouring buffer placed first may have taken the sites;
             // the nearest size that still fits takes its place.
             const double wanted = models.cells[0].at(option.buffer)->pin(problem_.buffer(option.buffer)->input)->riseCap();
@@ -1466,6 +1504,29 @@ std::vector<int> Builder::order() const {
         return problem_.nets[a].loads.size() < problem_.nets[b].loads.size();
     });
     return result;
+}
+
+int Builder::addBranch(Trunk& trunk, int t, int at, const Branch& branch, std::ostream& log) {
+    forcedBuffer_ = -1;
+    Tree below = topology(trunk, trunk.trees[t].net, log, &branch);
+    Tree& tree = trunk.trees[t];
+    // Tree nodes come parent first, so each new parent is placed already.
+    std::vector<int> index(below.nodes.size(), -1);
+    index[0] = at;
+    for (size_t i = 1; i < below.nodes.size(); ++i) {
+        TreeNode node = below.nodes[i];
+        node.parent = index[node.parent];
+        node.children.clear();
+        index[i] = static_cast<int>(tree.nodes.size());
+        tree.nodes[node.parent].children.push_back(index[i]);
+        tree.nodes.push_back(node);
+    }
+    return static_cast<int>(below.nodes.size()) - 1;
+}
+
+void Builder::bufferAround(Trunk& trunk, int t, const std::vector<char>& fixed) {
+    forcedBuffer_ = -1;
+    buffer(trunk.trees[t], trunk.trees[t].net, &fixed);
 }
 
 int Builder::addTree(Trunk& trunk, int net, std::ostream& log) {

@@ -98,7 +98,8 @@ PreviousSolution readPreviousSolution(const std::string& path, const Problem& pr
     header(reader, "dome-solution");
     PreviousSolution previous;
     static const std::set<std::string> known = {"cell",  "net",  "load",    "wire",   "via",   "inslew", "summary",
-                                                "trunk", "miss", "rebuild", "retune", "place", "latest"};
+                                                "trunk", "miss", "rebuild", "retune", "place", "latest",
+                                                "base",  "delta", "shift", "incremental"};
     bool rebuilt = false;
     for (auto fields = reader.next(); !fields.empty(); fields = reader.next()) {
         std::string where = reader.where();

@@ -14,8 +14,8 @@ namespace {
 const char* kVersion = "1.0";
 
 const char* kUsage =
-    "usage: dome-engine solve --problem P --out S [--spef F] [--correction C --previous S0] [--rounds-left N]\n"
-    "                         [--log L]\n"
+    "usage: dome-engine solve --problem P --out S [--spef F] [--correction C --previous S1] [--rounds-left N]\n"
+    "                         [--base-problem P0 --base S0 [--released R]] [--log L]\n"
     "       dome-engine check --problem P\n"
     "       dome-engine version\n";
 
@@ -43,7 +43,8 @@ int main(int argc, char** argv) {
         return 0;
     }
     std::map<std::string, std::string> options;
-    static const char* known[] = {"--problem", "--out", "--spef", "--correction", "--previous", "--rounds-left", "--log"};
+    static const char* known[] = {"--problem", "--out", "--spef", "--correction", "--previous", "--rounds-left", "--log",
+                                   "--base-problem", "--base", "--released"};
     for (int i = 2; i < argc; ++i) {
         std::string key = argv[i];
         bool ok = false;
@@ -61,6 +62,14 @@ int main(int argc, char** argv) {
     }
     if (options.count("--correction") != options.count("--previous")) {
         std::cerr << "dome-engine: error: --correction and --previous go together\n";
+        return 2;
+    }
+    if (options.count("--base-problem") != options.count("--base")) {
+        std::cerr << "dome-engine: error: --base-problem and --base go together\n";
+        return 2;
+    }
+    if (options.count("--released") && !options.count("--base")) {
+        std::cerr << "dome-engine: error: --released needs --base-problem and --base\n";
         return 2;
     }
 
@@ -83,6 +92,11 @@ int main(int argc, char** argv) {
         if (options.count("--correction")) {
             request.correctionPath = options["--correction"];
             request.previousPath = options["--previous"];
+        }
+        if (options.count("--base")) {
+            request.baseProblemPath = options["--base-problem"];
+            request.basePath = options["--base"];
+            if (options.count("--released")) request.releasedPath = options["--released"];
         }
         auto start = std::chrono::steady_clock::now();
         dome::RunResult result = dome::run(request, log);

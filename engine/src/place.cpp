@@ -291,6 +291,48 @@ std::vector<std::string> placeMuxes(Problem& problem, const Models& models, std:
     return records;
 }
 
+std::vector<std::string> placeMuxesAs(Problem& problem, const Problem& base, const Models& models, std::ostream& log) {
+    std::vector<std::string> records;
+    bool elsewhere = false;
+    for (auto& mux : problem.muxes) {
+        if (!mux.movable) continue;
+        const Mux* there = base.mux(mux.instance);
+        bool free = false;
+        if (there)
+            for (auto& run : problem.freeRuns)
+                free = free || (nanometres(run.y) == nanometres(there->y) && run.orientation == there->orientation &&
+                                run.x0 <= there->x + 1e-6 && there->x + mux.width <= run.x1 + 1e-6);
+        if (!free) {
+            log << "mux " << mux.instance << ": the base trunk's place is not free, placed anew\n";
+            elsewhere = true;
+            continue;
+        }
+        bool moved = nanometres(mux.x) != nanometres(there->x) || nanometres(mux.y) != nanometres(there->y) ||
+                     mux.orientation != there->orientation;
+        mux.x = there->x;
+        mux.y = there->y;
+        mux.orientation = there->orientation;
+        carve(problem.freeRuns, mux.x, mux.x + mux.width, mux.y);
+        mux.movable = false;
+        log << std::fixed << std::setprecision(2) << "mux " << mux.instance << " at the base trunk's place " << mux.x
+            << " " << mux.y << " " << mux.orientation << "\n" << std::defaultfloat;
+        if (moved) {
+            std::ostringstream record;
+            record << std::fixed << std::setprecision(3) << "place " << mux.instance << " " << mux.x << " " << mux.y << " "
+                   << mux.orientation;
+            records.push_back(record.str());
+        }
+    }
+    if (elsewhere) {
+        std::vector<std::string> more = placeMuxes(problem, models, log);
+        records.insert(records.end(), more.begin(), more.end());
+    }
+    // The trees are built as where the engine places the mux.
+    for (auto& mux : problem.muxes)
+        if (base.mux(mux.instance) && base.mux(mux.instance)->movable) mux.movable = true;
+    return records;
+}
+
 std::vector<std::string> latestRecords(const Engine& engine, const Trunk& trunk) {
     const Problem& problem = engine.problem;
     const Models& models = engine.models;

@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <fstream>
 #include <functional>
 #include <iomanip>
 #include <memory>
@@ -16,6 +17,7 @@
 #include "dome/check.h"
 #include "dome/correction.h"
 #include "dome/error.h"
+#include "dome/incremental.h"
 #include "dome/place.h"
 #include "dome/solution.h"
 
@@ -300,16 +302,22 @@ void evaluateAttempt(Attempt& attempt, const Problem& problem, const Anchors& an
     attempt.cap = attempt.evaluation.wireCap + attempt.evaluation.pinCap;
 }
 
+// Graph, engine and builder of an attempt, and its trunk with the ports and
+// mux pins only
+void startAttempt(Attempt& attempt, const Problem& problem, const Models& models) {
+    attempt.graph = std::make_unique<Graph>(buildGraph(problem));
+    attempt.engine = std::make_unique<Engine>(problem, models, *attempt.graph);
+    attempt.engine->rules = attempt.rules;
+    attempt.builder = std::make_unique<Builder>(*attempt.engine);
+    attempt.trunk = std::make_unique<Trunk>(attempt.builder->start());
+}
+
 void build(Attempt& attempt, const Problem& problem, const Models& models, const Anchors& anchors) {
     std::ostringstream& log = attempt.log;
-    attempt.graph = std::make_unique<Graph>(buildGraph(problem));
+    startAttempt(attempt, problem, models);
     Graph& graph = *attempt.graph;
-    attempt.engine = std::make_unique<Engine>(problem, models, graph);
     Engine& engine = *attempt.engine;
-    engine.rules = attempt.rules;
-    attempt.builder = std::make_unique<Builder>(engine);
     Builder& builder = *attempt.builder;
-    attempt.trunk = std::make_unique<Trunk>(builder.start());
     Trunk& trunk = *attempt.trunk;
 
     // Shared trees, mux output nets first, each balanced as soon as it is
@@ -472,6 +480,22 @@ void replayKnobs(Attempt& attempt, const Problem& problem, const PreviousSolutio
             }
 }
 
+// The trunk laid from a previous solution must give its predictions back.
+void checkReplay(const Attempt& attempt, const Problem& problem, const PreviousSolution& previous, const std::string& path) {
+    for (auto& entry : attempt.evaluation.predictions) {
+        auto key = std::make_tuple(problem.sinks[std::get<0>(entry.first)].name, std::get<1>(entry.first),
+                                   problem.corners[std::get<2>(entry.first)]);
+        auto written = previous.predicted.find(key);
+        if (written != previous.predicted.end() && std::fabs(written->second.latency - entry.second.rise) > 0.02) {
+            std::ostringstream message;
+            message << path << ": its knob records under rule " << previous.rule << " give " << std::get<0>(key) << " "
+                    << std::get<1>(key) << " " << std::get<2>(key) << " " << std::fixed << std::setprecision(2)
+                    << entry.second.rise << " ps, where it predicts " << written->second.latency << " ps";
+            throw InputError(message.str());
+        }
+    }
+}
+
 // Candidate trunks, one per rule set, side by side. The balance reacts
 // strongly to small changes of the construction rules, and no one set wins
 // on every problem.
@@ -556,6 +580,119 @@ Anchors anchorsByIndex(const Problem& problem,
     return anchors;
 }
 
+// The run that drew the trunk an incremental run keeps: its problem with the
+// mux placed as that run placed it, and its kept trunk laid again from its
+// solution as a later round would lay it
+struct Base {
+    Problem problem;
+    Models models;
+    Attempt attempt;
+    PreviousSolution solution;
+    WrittenSolution written;
+};
+
+void layBase(Base& base, const RunRequest& request, std::ostream& log) {
+    const std::string& path = request.basePath;
+    base.problem = readProblem(request.baseProblemPath);
+    checkProblem(base.problem);
+    base.models = loadModels(base.problem);
+    std::ostringstream quiet;
+    placeMuxes(base.problem, base.models, quiet);
+    std::ifstream input(path);
+    if (!input) throw InputError("cannot open base solution " + path);
+    std::ostringstream text;
+    text << input.rdbuf();
+    base.written = parseSolution(text.str(), path);
+    if (base.written.incremental)
+        throw InputError(path + ": an incremental run's solution holds no whole trunk to keep (its base record)");
+    base.solution = readPreviousSolution(path, base.problem);
+    if (base.solution.rule.empty()) throw InputError(path + ": no rule record");
+
+    Attempt& attempt = base.attempt;
+    attempt.rules = rulesNamed(base.solution.rule, path);
+    static const Anchors none;
+    build(attempt, base.problem, base.models, none);
+    replayKnobs(attempt, base.problem, base.solution, path);
+    evaluateAttempt(attempt, base.problem, anchorsByIndex(base.problem, base.solution.anchors));
+    checkReplay(attempt, base.problem, base.solution, path);
+
+    // The cells as the base solution names and places them
+    Naming naming = nameTrunk(base.problem, *attempt.trunk);
+    size_t cells = 0;
+    for (size_t t = 0; t < attempt.trunk->trees.size(); ++t)
+        for (size_t i = 0; i < attempt.trunk->trees[t].nodes.size(); ++i) {
+            const TreeNode& n = attempt.trunk->trees[t].nodes[i];
+            if (n.buffer.empty()) continue;
+            ++cells;
+            const std::string& name = naming.bufferName[t][i];
+            auto written = base.written.cells.find(name);
+            if (written == base.written.cells.end() || written->second.master != n.buffer ||
+                nanometres(written->second.x) != nanometres(n.placement.x) ||
+                nanometres(written->second.y) != nanometres(n.placement.y))
+                throw InputError(path + ": its trunk laid on " + request.baseProblemPath + " gives " + name + " " + n.buffer +
+                                 " at " + std::to_string(n.placement.x) + " " + std::to_string(n.placement.y) +
+                                 ", which the solution does not hold");
+        }
+    if (cells != base.written.cells.size())
+        throw InputError(path + ": its trunk laid on " + request.baseProblemPath + " holds " + std::to_string(cells) +
+                         " cells, the solution " + std::to_string(base.written.cells.size()));
+    log << "base trunk of round " << base.written.round << " under rule " << base.solution.rule << " laid on "
+        << request.baseProblemPath << ": " << cells << " cells, worst spread " << attempt.spread << " ps, trunk "
+        << attempt.cap << " fF\n";
+}
+
+// The incremental trunk: the base trunk's kept part on the problem's graph,
+// the released loads built again under the base's rule set, and the merges
+// that then miss balanced again. Every round builds it the same way, so
+// that a later round can lay its previous round's knobs on it.
+void buildIncremental(Attempt& attempt, const Problem& problem, const Models& models, Base& base,
+                      const std::vector<ReleaseRecord>& released, Transfer& transfer, Anchors& anchors,
+                      std::ostream& log) {
+    attempt.rules = base.attempt.rules;
+    startAttempt(attempt, problem, models);
+    Engine& engine = *attempt.engine;
+    Builder& builder = *attempt.builder;
+    Trunk& trunk = *attempt.trunk;
+
+    // Kept buffers keep their numbers, new ones count on from the highest
+    for (auto& cell : base.written.cells) {
+        const std::string prefix = "dome_buf_";
+        if (cell.first.compare(0, prefix.size(), prefix) != 0) continue;
+        const std::string digits = cell.first.substr(prefix.size());
+        if (digits.empty() || digits.find_first_not_of("0123456789") != std::string::npos || digits.size() > 9) continue;
+        int number = std::stoi(digits);
+        trunk.baseNames[{nanometres(cell.second.x), nanometres(cell.second.y)}] = number;
+        trunk.freshName = std::max(trunk.freshName, number + 1);
+    }
+
+    transfer = transferTrunk(*base.attempt.engine, *base.attempt.trunk, engine, builder, trunk, released, log);
+    attempt.built = transfer.built;
+
+    // The timer's figures of the base trunk still hold for the kept sinks.
+    anchors.clear();
+    for (auto& entry : base.solution.anchors) {
+        const std::string& name = std::get<0>(entry.first);
+        const Sink* sink = problem.sink(name);
+        if (!sink || transfer.releasedSinks.count(name)) continue;
+        int corner = static_cast<int>(std::find(problem.corners.begin(), problem.corners.end(), std::get<2>(entry.first)) -
+                                      problem.corners.begin());
+        anchors[{static_cast<int>(sink - problem.sinks.data()), std::get<1>(entry.first), corner}] = entry.second;
+    }
+
+    // Whole trees are balanced as in a first round, kept ones only where a
+    // merge misses
+    attempt.initial = std::make_unique<Balancer>(engine, builder, trunk, anchors);
+    static const std::map<std::pair<int, int>, MergeRecord> unseen;
+    for (size_t k = 0; k < attempt.built.size(); ++k) {
+        int t = attempt.built[k];
+        if (transfer.whole[k]) attempt.initial->balanceTree(t, log);
+        else attempt.initial->retuneTree(t, unseen, log);
+    }
+    evaluateAttempt(attempt, problem, anchors);
+    log << "incremental trunk: " << transfer.releasedSinks.size() << " sinks released, " << transfer.branches
+        << " branches built again, worst spread " << attempt.spread << " ps, trunk " << attempt.cap << " fF\n";
+}
+
 // The unmet merge with the largest residual, or null
 const MergeRecord* worstUnmet(const std::map<std::pair<int, int>, MergeRecord>& records) {
     const MergeRecord* worst = nullptr;
@@ -602,9 +739,26 @@ RunResult run(const RunRequest& request, std::ostream& log) {
             << previous.rule << "\n";
     }
 
+    // Incremental run: the base trunk first, so that a base that does not
+    // lay again stops the run before anything else is built
+    const bool incremental = !request.basePath.empty();
+    std::unique_ptr<Base> base;
+    std::vector<ReleaseRecord> released;
+    Transfer transfer;
+    Anchors baseAnchors;
+    if (incremental && !request.checkOnly) {
+        if (!request.releasedPath.empty()) released = readReleased(request.releasedPath);
+        base = std::make_unique<Base>();
+        layBase(*base, request, log);
+        if (round > 0 && previous.rule != base->solution.rule)
+            throw InputError(request.previousPath + ": rule " + previous.rule + ", where the base trunk's is " +
+                             base->solution.rule);
+    }
+
     RunResult result;
     if (request.checkOnly) return result;
-    std::vector<std::string> placed = placeMuxes(problem, models, log);
+    std::vector<std::string> placed =
+        incremental ? placeMuxesAs(problem, base->problem, models, log) : placeMuxes(problem, models, log);
 
     std::vector<std::unique_ptr<Attempt>> attempts;
     Attempt* kept = nullptr;
@@ -612,7 +766,13 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     SolutionExtras extras;
     extras.round = round;
     bool restart = false;
-    if (round == 0) {
+    if (round == 0 && incremental) {
+        attempts.push_back(std::make_unique<Attempt>());
+        kept = attempts.back().get();
+        buildIncremental(*kept, problem, models, *base, released, transfer, baseAnchors, log);
+        anchors = baseAnchors;
+        for (int t : kept->built) kept->balancer().survey(t);
+    } else if (round == 0) {
         kept = buildCandidates(attempts, problem, models, anchors, log);
         for (int t : kept->built) kept->balancer().survey(t);
     } else {
@@ -621,23 +781,12 @@ RunResult run(const RunRequest& request, std::ostream& log) {
         kept = attempts.back().get();
         kept->rules = rulesNamed(previous.rule, request.previousPath);
         static const Anchors none;
-        build(*kept, problem, models, none);
+        if (incremental) buildIncremental(*kept, problem, models, *base, released, transfer, baseAnchors, log);
+        else build(*kept, problem, models, none);
         replayKnobs(*kept, problem, previous, request.previousPath);
         Anchors before = anchorsByIndex(problem, previous.anchors);
         evaluateAttempt(*kept, problem, before);
-        for (auto& entry : kept->evaluation.predictions) {
-            auto key = std::make_tuple(problem.sinks[std::get<0>(entry.first)].name, std::get<1>(entry.first),
-                                       problem.corners[std::get<2>(entry.first)]);
-            auto written = previous.predicted.find(key);
-            if (written != previous.predicted.end() && std::fabs(written->second.latency - entry.second.rise) > 0.02) {
-                std::ostringstream message;
-                message << request.previousPath << ": its knob records under rule " << previous.rule << " give "
-                        << std::get<0>(key) << " " << std::get<1>(key) << " " << std::get<2>(key) << " " << std::fixed
-                        << std::setprecision(2) << entry.second.rise << " ps, where it predicts " << written->second.latency
-                        << " ps";
-                throw InputError(message.str());
-            }
-        }
+        checkReplay(*kept, problem, previous, request.previousPath);
         log << "round " << round << " keeps the trunk of rule " << previous.rule << ", worst spread " << kept->spread
             << " ps as the previous round predicted it\n";
 
@@ -692,7 +841,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
             // rebuilt again, since a new tree's first pass is rarely its
             // best and rebuilding on it redrew the tree every round.
             bool settling = previous.built > 0 && round - previous.built <= 2;
-            if (request.roundsLeft >= 2 && !settling) {
+            if (request.roundsLeft >= 2 && !settling && !incremental) {
                 log << "rebuild in round " << round << " at the merge at " << where.str() << " " << sides << ": "
                     << reason.str() << "\n";
                 extras.records.push_back("rebuild " + where.str() + " " + reason.str());
@@ -707,6 +856,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
                 log << "rebuild refused in round " << round << " at the merge at " << where.str() << " " << sides << ": "
                     << reason.str() << ", " << request.roundsLeft << " rounds left";
                 if (settling) log << ", trunk rebuilt in round " << previous.built;
+                if (incremental) log << ", an incremental run keeps its trunk";
                 log << "\n";
             }
         }
@@ -725,6 +875,9 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     extras.records.insert(extras.records.begin(), "rule " + kept->rules.name());
     extras.records.insert(extras.records.begin() + 1, "built " + std::to_string(restart || round == 0 ? round : previous.built));
     extras.records.insert(extras.records.begin() + 2, placed.begin(), placed.end());
+    if (incremental)
+        extras.records.insert(extras.records.begin() + 2,
+                              "base " + std::to_string(base->written.round) + " " + base->solution.rule);
     for (auto& line : latestRecords(engine, trunk)) {
         extras.records.push_back(line);
         log << line << "\n";
@@ -773,6 +926,19 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     writeSpef(spef, engine, trunk);
     result.solution = solution.str();
     result.spef = spef.str();
+
+    // What the incremental run kept, changed and moved against its base,
+    // ahead of the summary
+    if (incremental) {
+        WrittenSolution now = parseSolution(result.solution, "the solution");
+        std::string lines;
+        for (auto& line : deltaRecords(problem, base->problem, base->written, now, transfer)) {
+            lines += line + "\n";
+            if (line.compare(0, 6, "delta ") != 0) log << line << "\n";
+        }
+        size_t at = result.solution.rfind("\nsummary ");
+        result.solution.insert(at == std::string::npos ? result.solution.size() : at + 1, lines);
+    }
     return result;
 }
 

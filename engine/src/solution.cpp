@@ -126,14 +126,16 @@ Evaluation evaluate(const Engine& engine, const Trunk& trunk) {
 Naming nameTrunk(const Problem& problem, const Trunk& trunk) {
     (void)problem;
     Naming naming;
-    int buffers = 0;
+    int buffers = trunk.freshName;
     for (auto& tree : trunk.trees) {
         std::vector<std::string> names(tree.nodes.size()), nets(tree.nodes.size());
         for (size_t i = 0; i < tree.nodes.size(); ++i)
             if (!tree.nodes[i].buffer.empty()) {
-                names[i] = "dome_buf_" + std::to_string(buffers);
-                nets[i] = "dome_net_" + std::to_string(buffers);
-                ++buffers;
+                const Placement& at = tree.nodes[i].placement;
+                auto kept = trunk.baseNames.find({nanometres(at.x), nanometres(at.y)});
+                int number = kept != trunk.baseNames.end() ? kept->second : buffers++;
+                names[i] = "dome_buf_" + std::to_string(number);
+                nets[i] = "dome_net_" + std::to_string(number);
             }
         naming.bufferName.push_back(names);
         naming.outputNet.push_back(nets);

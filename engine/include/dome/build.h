@@ -9,6 +9,15 @@
 
 namespace dome {
 
+// Loads of one net rebuilt below a node of its kept tree: the node, the
+// loads and the delay the kept loads below that node have at the first
+// corner (ps), which the new branch should make up
+struct Branch {
+    int node = -1;
+    double need = 0;
+    std::vector<std::string> loads;
+};
+
 class Builder {
 public:
     explicit Builder(Engine& engine);
@@ -20,6 +29,12 @@ public:
     // One shared tree over every load of a net, buffered for slew, with
     // delay stages left to the balance. Returns its index in trunk.trees.
     int addTree(Trunk& trunk, int net, std::ostream& log);
+    // A tree over the branch's loads, led to the tree node `at` of tree `t`
+    // and hung there. Returns the number of tree nodes added.
+    int addBranch(Trunk& trunk, int t, int at, const Branch& branch, std::ostream& log);
+    // Repeaters for the nodes of tree `t` that `fixed` leaves open; the
+    // others keep their cells and sites.
+    void bufferAround(Trunk& trunk, int t, const std::vector<char>& fixed);
 
     // Shortest free path between node sets; empty when none.
     std::vector<int> route(const std::vector<int>& from, const std::vector<int>& to, int net) const;
@@ -55,8 +70,8 @@ private:
 
     void attachPins(Trunk& trunk);
     std::vector<int> searchFrom(int from, const std::vector<char>& root, const std::vector<char>& target) const;
-    Tree topology(Trunk& trunk, int net, std::ostream& log);
-    void buffer(Tree& tree, int net);
+    Tree topology(Trunk& trunk, int net, std::ostream& log, const Branch* branch = nullptr);
+    void buffer(Tree& tree, int net, const std::vector<char>* fixed = nullptr);
     void splitPortRun(Trunk& trunk, int tree);
     void markChannels();
     bool dropRun(const std::vector<int>& starts, int wanted, double slack, double towardsX, double towardsY,

@@ -8,6 +8,9 @@ namespace dome {
 struct RunRequest {
     std::string problemPath;
     std::string correctionPath, previousPath;
+    // An incremental run: the base run's problem and kept solution, and the
+    // released records of the change-list replay (optional)
+    std::string baseProblemPath, basePath, releasedPath;
     int roundsLeft = 0;  // closed-loop rounds that may still follow this one
     bool checkOnly = false;
 };

@@ -64,6 +64,11 @@ struct Trunk {
     std::vector<Tree> trees;                                 // in build order, mux output trees first
     std::map<std::pair<int, std::string>, PinDrop> muxPins;  // (mux, pin)
     std::map<std::string, int> portNodes;
+    // An incremental run keeps the base solution's buffer numbers, found by
+    // the buffer's lower-left corner (nm), and numbers new buffers from
+    // freshName up
+    std::map<std::pair<long, long>, int> baseNames;
+    int freshName = 0;
 };
 
 // Wire of a tree edge as drawn: buffer stacks sit kDropOffset either side of
