@@ -201,7 +201,10 @@ on each of the following:
 * a file of another format version, a short or unknown record, or other units,
 * a change list replayed on a database whose trunk inputs give another
   checksum, with the first changed item named, or that already holds the
-  trunk's buffers.
+  trunk's buffers,
+* in an incremental run, a base solution whose trunk does not lay again on
+  its own problem, with the first misfit named, or a released record that
+  names nothing of the base solution.
 
 A changed partition view is not an error. It releases the view's sinks
 (`Incremental mode`_).
@@ -259,6 +262,55 @@ released sinks, nets and cells are listed with their causes, and the
 incremental run rebuilds them with the changed branches. The report lists the
 segments released by a taken site or a crossed obstruction apart from the ones
 released by a changed sink.
+
+The engine is given the base run's problem and kept solution with the new
+problem in every round of the closed loop. It first lays the base trunk again
+on the base problem as a later round of that run would, building the trunk of
+the ``rule`` record and laying the ``knob`` records on it, and stops with
+status 2 where that trunk does not give the solution's ``predict`` records
+back within 0.02 ps or holds other cells. A base solution that is itself
+incremental holds no whole trunk to lay again and is refused the same way.
+The kept part is then carried to the new problem's graph. A graph node is the
+same node where its layer, position and kind (crossing, buffer drop, sink pin
+or mux pin) are the same, and sinks and muxes are matched by name. A plain
+track node that the new graph lacks is passed over while the track between
+its neighbours is still free. Besides the replay's records, the engine
+releases:
+
+* every sink whose ``sink`` record or insertion tables differ from the base
+  problem's, or that the base problem lacks,
+* every kept buffer whose site is not a free site of the new problem,
+* every kept wire or via whose graph nodes the new graph lacks, or whose
+  track a blockage now cuts,
+* every pin of a clock mux that the new problem places elsewhere.
+
+A released cell or net releases the branch below it, and a node whose loads
+are all released goes with them, so a padding chain over the routers alone is
+rebuilt with the routers. The lowest kept node above a released load is its
+branch point. The released loads below one branch point are built again as
+one subtree, with the pairing, path expansion and buffering of a first round
+under the base's rule set, and led to the branch point over free track. At its
+root the subtree gets a run of stage sites sized for the delay that the kept
+loads have behind the branch point. A tree with nothing kept is built again
+whole. Kept buffers keep their cells and sites while the new repeaters are
+chosen, so a new branch stays on the shared driver unless an isolating buffer
+is lighter. The kept sinks keep the timer's anchors of the base solution, and
+the whole trunk is timed. The merges that then miss their tolerance, the
+branch points among them, are balanced again as in a retuning round. Since
+settings are absolute and added delay costs, the search takes delay off a
+rebuilt branch before it adds any to a kept side. Delay added to a kept side
+goes on that side's own wire below the merge, which is the root of the
+unchanged subtree, so the subtree keeps its balance. A ``shift`` record gives
+the mean move of the kept sinks per clock, mode and corner where it exceeds
+1 ps.
+
+Every later round builds the same incremental trunk and lays its previous
+round's knobs on it, so the loop runs as usual, except that an incremental run
+never builds its trunk again from scratch. Where nothing changed, the base
+trunk is written unchanged. Kept buffers keep their names and new ones are
+numbered on from the base's highest. The solution's ``delta`` records give
+every cell, net and sink of either solution with what became of it, and its
+``incremental`` record gives the kept buffers, kept wire and untouched sinks.
 
 The test chip
 =============

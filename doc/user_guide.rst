@@ -550,6 +550,9 @@ Running the engine by hand
    build/engine/dome-engine solve --problem problem.txt \
        --correction correction.1.txt --previous solution.0.txt \
        --out solution.1.txt --spef trunk.spef
+   build/engine/dome-engine solve --problem problem.txt --out solution.0.txt \
+       --base-problem old/problem.txt --base old/solution.2.txt \
+       --released released.txt
 
 ``check`` reads and checks the problem, loads the Liberty files it names and
 builds the track graph. ``dome-engine version`` prints ``dome-engine 1.0``. ``solve`` also builds, balances and times the trunk,
@@ -569,6 +572,13 @@ option                    meaning
                           0 when omitted. A rebuild needs at least 2.
 ``--log FILE``            run log (graph size, trees, spreads, capacitance,
                           run time); stderr when omitted
+``--base-problem FILE``   problem file of the run whose trunk an incremental
+                          run keeps, given with ``--base``
+``--base FILE``           that run's kept solution, given with
+                          ``--base-problem`` in every round of an
+                          incremental run
+``--released FILE``       released records of the change-list replay
+                          (`Released records`_), optional, with ``--base``
 ========================= ===================================================
 
 The exit statuses are in the table above. Errors print one line starting with
@@ -939,6 +949,16 @@ latest       clock, load (``inst/pin`` of a sink or mux input), corner, and the
              latency behind that load (ps, from its tap on the trunk to the
              sinks, insertion included); the load with the most, which sets
              the clock's target
+base         round and rule set of the base solution of an incremental run
+delta        ``sink``, ``cell`` or ``net``, then ``kept``, ``added``,
+             ``changed``, ``released`` or ``removed``, the name in this
+             solution and in the base (``-`` for none), and the cause to the
+             end of the line (incremental runs)
+shift        clock, mode, corner, mean move of the kept sinks (ps) and the
+             cause, where the targets moved by more than 1 ps (incremental
+             runs)
+incremental  ``cells`` kept and base buffers, ``wire`` kept and base um,
+             ``sinks`` untouched and all (incremental runs)
 ============ ==================================================================
 
 A ``miss`` record is written for every pin whose clock's predicted spread is
@@ -979,6 +999,21 @@ The engine writes the SPEF named by ``--spef`` (``trunk.<round>.spef`` in a
 tool run) with the R and C of every trunk net as it drew it. The front end
 keeps it for comparison and times the trunk on its own extraction instead.
 
+In an incremental run a cell is kept where its master and site are those of
+the base solution, changed where only its master differs, and otherwise
+removed and added. A net is kept where its driver, loads, wires and vias are
+unchanged, and changed where it keeps its driver. A sink is untouched where it
+is kept and every net from the clock's driver down to it is kept or only
+gained a branch. For example, from the second arrangement after the router's
+netlist drop:
+
+.. code-block:: text
+
+   delta sink released u_router_0_1/clk u_router_0_1/clk changed: sink record and insertion tables
+   delta cell removed - dome_buf_24 serves only released sinks
+   delta net changed dome_net_16 dome_net_16 loads changed, wiring changed
+   incremental cells 28 63 wire 1295.5 3392.1 sinks 4 16
+
 Correction file
 ---------------
 
@@ -996,6 +1031,23 @@ next round.
 as the timer saw them with the trunk annotated from the round's extraction.
 The engine needs a ``measured`` record for every sink, mode and corner of the
 problem's ``reach`` records.
+
+Released records
+----------------
+
+Written by the front end from the change-list replay, read by the engine in
+an incremental run. Each line is a kind (``sink``, ``net`` or ``cell``), a
+name as the base solution has it and the cause to the end of the line:
+
+.. code-block:: text
+
+   sink u_router_0_1/clk view router_tile changed: abstract changed
+   cell dome_buf_13 site taken by placed cell dome_test_plant
+   net dome_net_9 wire on M7 crosses routing obstruction
+
+Blank lines are ignored. Any other line, or a name that the base solution
+does not have, stops the engine with status 2. A ``cell`` may also name a
+clock mux, which releases every net on its pins.
 
 Change list
 -----------
@@ -1482,6 +1534,28 @@ round 0 took about 13 s. Round 1 on the timer's figures for that trunk took
 about 40 s, of which 12 s went to reading the problem, one build under the
 kept rule set and 48 merge searches over 9 merges, and the rest to the
 rebuild it then made.
+
+Incremental runs
+----------------
+
+With ``--base-problem`` and ``--base`` the engine keeps the trunk of an
+earlier run as the specification's Incremental mode describes. It reads the
+base problem, places its muxes as that run did and lays the base trunk again
+from the solution's knobs, then places each movable mux of the new problem
+where the base has it, if those sites are free. The log gives the base trunk
+and what became of it, for example:
+
+.. code-block:: text
+
+   base trunk of round 0 under rule delay lowratio 2 20 laid on second_tool/problem.txt: 63 cells, worst spread 8.37 ps, trunk 369.92 fF
+   incremental: net clk_noc: 2 loads rebuilt below 112.656 199.796, 423.412 ps behind the kept loads there
+   incremental trunk: 8 sinks released, 4 branches built again, worst spread 10.05 ps, trunk 363.361 fF
+
+A later round reads its previous solution's ``anchor`` records as usual. In
+the first round the kept sinks take the base solution's anchors, and the
+released ones start without. No rebuild is made in an incremental run, and
+the log says ``an incremental run keeps its trunk`` where a retuning round
+would have built the trunk again.
 
 Known limits
 ------------
