@@ -296,11 +296,13 @@ whole. Kept buffers keep their cells and sites while the new repeaters are
 chosen, so a new branch stays on the shared driver unless an isolating buffer
 is lighter. The kept sinks keep the timer's anchors of the base solution, and
 the whole trunk is timed. The merges that then miss their tolerance, the
-branch points among them, are balanced again as in a retuning round. Since
-settings are absolute and added delay costs, the search takes delay off a
-rebuilt branch before it adds any to a kept side. Delay added to a kept side
-goes on that side's own wire below the merge, which is the root of the
-unchanged subtree, so the subtree keeps its balance. A ``shift`` record gives
+branch points among them, are balanced again as in a retuning round, and a
+merge that missed in the base and has not moved is left as it was. Where one
+side of a merge holds only kept sinks, that side keeps its setting whenever
+the other side alone can meet it, so the rebuilt branch takes up the change.
+Only where it cannot, delay is added to the kept side, on that side's own
+wire below the merge, which is the root of the unchanged subtree, so the
+subtree keeps its balance. A ``shift`` record gives
 the mean move of the kept sinks per clock, mode and corner where it exceeds
 1 ps.
 

@@ -832,7 +832,45 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
             }
             return choice;
         };
-        MergeChoice choice = decide(false);
+        // A side of kept sinks keeps its setting where the other side can
+        // meet it alone, so that a changed branch moves no kept target.
+        auto keptOnly = [&](const Side& side) {
+            if (keptSinks.empty() || side.sinks.empty()) return false;
+            for (int sink : side.sinks)
+                if (!keptSinks.count(sink)) return false;
+            return true;
+        };
+        MergeChoice choice;
+        int still = keptOnly(sides[0]) != keptOnly(sides[1]) ? (keptOnly(sides[0]) ? 0 : 1) : -1;
+        if (still >= 0) {
+            MergeSide present = sides[still].merge, other = sides[1 - still].merge;
+            int zero = -1;
+            for (size_t k = 0; k < present.knobs.size() && zero < 0; ++k) {
+                const Knob& knob = present.knobs[k];
+                if (knob.stages == 0 && std::fabs(knob.detour) < 1e-9 && std::fabs(knob.cap) < 1e-9) zero = static_cast<int>(k);
+            }
+            if (zero >= 0) {
+                present.knobs = {sides[still].merge.knobs[zero]};
+                for (int lowRatio = 0; lowRatio < (engine_.rules.lowRatioChains ? 2 : 1) && !choice.met; ++lowRatio) {
+                    std::vector<int> index;
+                    other.knobs.clear();
+                    for (size_t k = 0; k < sides[1 - still].settings.size(); ++k)
+                        if (lowRatio || !sides[1 - still].settings[k].lowRatio) {
+                            other.knobs.push_back(sides[1 - still].merge.knobs[k]);
+                            index.push_back(static_cast<int>(k));
+                        }
+                    MergeChoice alone = still == 0 ? balanceMerge(present, other, kMergeTolerance, kDelayWeight)
+                                                   : balanceMerge(other, present, kMergeTolerance, kDelayWeight);
+                    int& moved = still == 0 ? alone.knobB : alone.knobA;
+                    int& kept = still == 0 ? alone.knobA : alone.knobB;
+                    if (!alone.met || moved < 0) continue;
+                    moved = index[moved];
+                    kept = zero;
+                    choice = alone;
+                }
+            }
+        }
+        if (!choice.met) choice = decide(false);
         if (!choice.met && engine_.rules.lowRatioChains) choice = decide(true);
         chosen[0] = choice.knobA;
         chosen[1] = choice.knobB;

@@ -157,8 +157,9 @@ WrittenSolution parseSolution(const std::string& text, const std::string& where)
     return solution;
 }
 
-Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, Engine& engine, Builder& builder, Trunk& trunk,
-                       const std::vector<ReleaseRecord>& records, std::ostream& log) {
+Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::map<std::pair<int, int>, MergeRecord>& seen,
+                       Engine& engine, Builder& builder, Trunk& trunk, const std::vector<ReleaseRecord>& records,
+                       std::ostream& log) {
     const Problem& problem = engine.problem;
     const Problem& baseProblem = base.problem;
     const Graph& baseGraph = base.graph;
@@ -486,6 +487,15 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, Engine& engin
         result.built.push_back(t);
         result.whole.push_back(false);
         const Tree& tree = baseTrunk.trees[item->baseTree];
+        for (size_t i = 0; i < tree.nodes.size(); ++i) {
+            auto record = seen.find({item->baseTree, tree.nodes[i].node});
+            if (record == seen.end() || item->index[i] < 0) continue;
+            MergeRecord moved = record->second;
+            moved.tree = t;
+            moved.node = trunk.trees[t].nodes[item->index[i]].node;
+            moved.sinks.clear();
+            result.seen[{t, moved.node}] = moved;
+        }
 
         // Released loads by branch point, the lowest kept node above each
         std::map<int, Branch> branches;  // by base tree node

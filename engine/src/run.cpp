@@ -589,6 +589,8 @@ struct Base {
     Attempt attempt;
     PreviousSolution solution;
     WrittenSolution written;
+    Anchors anchors;
+    std::map<std::pair<int, int>, MergeRecord> seen;  // merge residuals as the base balance left them
 };
 
 void layBase(Base& base, const RunRequest& request, std::ostream& log) {
@@ -613,8 +615,12 @@ void layBase(Base& base, const RunRequest& request, std::ostream& log) {
     static const Anchors none;
     build(attempt, base.problem, base.models, none);
     replayKnobs(attempt, base.problem, base.solution, path);
-    evaluateAttempt(attempt, base.problem, anchorsByIndex(base.problem, base.solution.anchors));
+    base.anchors = anchorsByIndex(base.problem, base.solution.anchors);
+    evaluateAttempt(attempt, base.problem, base.anchors);
     checkReplay(attempt, base.problem, base.solution, path);
+    Balancer survey(*attempt.engine, *attempt.builder, *attempt.trunk, base.anchors);
+    for (int t : attempt.built) survey.survey(t);
+    base.seen = survey.records;
 
     // The cells as the base solution names and places them
     Naming naming = nameTrunk(base.problem, *attempt.trunk);
@@ -665,7 +671,7 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
         trunk.freshName = std::max(trunk.freshName, number + 1);
     }
 
-    transfer = transferTrunk(*base.attempt.engine, *base.attempt.trunk, engine, builder, trunk, released, log);
+    transfer = transferTrunk(*base.attempt.engine, *base.attempt.trunk, base.seen, engine, builder, trunk, released, log);
     attempt.built = transfer.built;
 
     // The timer's figures of the base trunk still hold for the kept sinks.
@@ -682,11 +688,12 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
     // Whole trees are balanced as in a first round, kept ones only where a
     // merge misses
     attempt.initial = std::make_unique<Balancer>(engine, builder, trunk, anchors);
-    static const std::map<std::pair<int, int>, MergeRecord> unseen;
+    for (size_t s = 0; s < problem.sinks.size(); ++s)
+        if (!transfer.releasedSinks.count(problem.sinks[s].name)) attempt.initial->keptSinks.insert(static_cast<int>(s));
     for (size_t k = 0; k < attempt.built.size(); ++k) {
         int t = attempt.built[k];
         if (transfer.whole[k]) attempt.initial->balanceTree(t, log);
-        else attempt.initial->retuneTree(t, unseen, log);
+        else attempt.initial->retuneTree(t, transfer.seen, log);
     }
     evaluateAttempt(attempt, problem, anchors);
     log << "incremental trunk: " << transfer.releasedSinks.size() << " sinks released, " << transfer.branches

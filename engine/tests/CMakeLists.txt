@@ -2,7 +2,7 @@ add_executable(engine-tests unit_tests.cpp)
 target_link_libraries(engine-tests PRIVATE dome)
 target_compile_definitions(engine-tests PRIVATE DOME_TEST_DATA="${CMAKE_CURRENT_SOURCE_DIR}/data")
 
-foreach(name liberty problem graph delay merge shapes)
+foreach(name liberty problem graph delay merge shapes released delta)
   add_test(NAME unit_${name} COMMAND engine-tests ${name})
 endforeach()
 

@@ -2,6 +2,7 @@
 
 #include <zlib.h>
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -14,6 +15,7 @@
 #include "dome/merge.h"
 #include "dome/error.h"
 #include "dome/graph.h"
+#include "dome/incremental.h"
 #include "dome/liberty.h"
 #include "dome/problem.h"
 #include "dome/shapes.h"
@@ -336,10 +338,85 @@ void testShapes() {
 
 }  // namespace
 
+// Released records: three kinds, blank lines skipped, anything else refused
+// with its line
+void testReleased() {
+    writeText(temporary("released.txt"),
+              "sink u_a/ck view blk changed: abstract changed\n\n"
+              "cell dome_buf_3 site taken by placed cell plant\n"
+              "net dome_net_1 wire on M7 crosses routing obstruction  \n");
+    std::vector<ReleaseRecord> records = readReleased(temporary("released.txt"));
+    CHECK(records.size() == 3);
+    if (records.size() == 3) {
+        CHECK(records[0].kind == "sink" && records[0].name == "u_a/ck");
+        CHECK(records[0].cause == "view blk changed: abstract changed");
+        CHECK(records[1].kind == "cell" && records[1].name == "dome_buf_3");
+        CHECK(records[2].cause == "wire on M7 crosses routing obstruction");
+    }
+    for (const char* bad : {"cell dome_buf_3\n", "wire dome_net_1 crosses\n", "sink\n"}) {
+        writeText(temporary("released_bad.txt"), std::string("net dome_net_2 moved\n") + bad);
+        CHECK(errorOf([] { readReleased(temporary("released_bad.txt")); }).find("released_bad.txt:2:") != std::string::npos);
+    }
+    CHECK(!errorOf([] { readReleased(temporary("no_such_released.txt")); }).empty());
+}
+
+// Delta records of a solution against its base: a kept, a resized and a new
+// buffer, a net that lost a load, a released sink and the kept sink's shift
+void testDelta() {
+    Problem problem;
+    problem.corners = {"slow"};
+    problem.buffers = {{"BUFx4", 0.378, "A", "Y"}, {"BUFx8", 0.648, "A", "Y"}};
+    for (const char* name : {"u_a/ck", "u_b/ck"}) {
+        Sink sink;
+        sink.name = name;
+        problem.sinks.push_back(sink);
+        problem.reaches.push_back({name, "func", "clk", "-"});
+    }
+    const std::string head = "dome-solution 1\nunits um ps fF kohm\nround 0\nrule wire lowratio 2 20\n";
+    const std::string base = head +
+        "cell dome_buf_0 BUFx4 1.000 2.000 R0\ncell dome_buf_1 BUFx4 3.000 4.000 R0\n"
+        "net clk clk\nload clk dome_buf_0/A\nwire clk M7 1.000 0.000 1.000 2.000\n"
+        "net dome_net_0 dome_buf_0/Y\nload dome_net_0 dome_buf_1/A\nwire dome_net_0 M8 1.000 2.000 3.000 2.000\n"
+        "net dome_net_1 dome_buf_1/Y\nload dome_net_1 u_a/ck\nload dome_net_1 u_b/ck\n"
+        "wire dome_net_1 M8 3.000 4.000 9.000 4.000\n"
+        "predict u_a/ck func slow 100.00 30.00\npredict u_b/ck func slow 100.50 30.00\n";
+    const std::string now = head +
+        "cell dome_buf_0 BUFx4 1.000 2.000 R0\ncell dome_buf_1 BUFx8 3.000 4.000 R0\ncell dome_buf_2 BUFx4 7.000 4.000 R0\n"
+        "net clk clk\nload clk dome_buf_0/A\nwire clk M7 1.000 0.000 1.000 2.000\n"
+        "net dome_net_0 dome_buf_0/Y\nload dome_net_0 dome_buf_1/A\nwire dome_net_0 M8 1.000 2.000 3.000 2.000\n"
+        "net dome_net_1 dome_buf_1/Y\nload dome_net_1 u_a/ck\nload dome_net_1 dome_buf_2/A\n"
+        "wire dome_net_1 M8 3.000 4.000 9.000 4.000\n"
+        "net dome_net_2 dome_buf_2/Y\nload dome_net_2 u_b/ck\n"
+        "predict u_a/ck func slow 103.00 30.00\npredict u_b/ck func slow 103.20 30.00\n";
+    WrittenSolution written = parseSolution(base, "base");
+    CHECK(written.rule == "wire lowratio 2 20" && written.cells.size() == 2 && written.nets.size() == 3);
+    CHECK_NEAR(written.nets["dome_net_1"].length, 6.0, 1e-9);
+    Transfer transfer;
+    transfer.releasedSinks["u_b/ck"] = "changed: insertion tables";
+    std::vector<std::string> lines = deltaRecords(problem, problem, written, parseSolution(now, "now"), transfer);
+    auto has = [&](const std::string& line) {
+        bool found = std::find(lines.begin(), lines.end(), line) != lines.end();
+        if (!found) std::cerr << "no record '" << line << "'\n";
+        return found;
+    };
+    CHECK(has("delta sink kept u_a/ck u_a/ck"));
+    CHECK(has("delta sink released u_b/ck u_b/ck changed: insertion tables"));
+    CHECK(has("delta cell kept dome_buf_0 dome_buf_0"));
+    CHECK(has("delta cell changed dome_buf_1 dome_buf_1 master BUFx4 to BUFx8"));
+    CHECK(has("delta cell added dome_buf_2 - BUFx4 at 7.000 4.000"));
+    CHECK(has("delta net kept dome_net_0 dome_net_0"));
+    CHECK(has("delta net changed dome_net_1 dome_net_1 loads changed"));
+    CHECK(has("delta net added dome_net_2 - driven by dome_buf_2/Y"));
+    CHECK(has("incremental cells 1 2 wire 4.0 10.0 sinks 0 2"));
+    CHECK(has("shift clk func slow 3.00 mean of 1 kept sinks, which follow the targets of 1 released sinks"));
+    CHECK(lines.size() == 11);
+}
+
 int main(int argc, char** argv) {
     std::map<std::string, std::function<void()>> tests = {
         {"liberty", testLiberty}, {"problem", testProblem}, {"graph", testGraph},
-        {"delay", testDelay},     {"merge", testMerge}, {"shapes", testShapes}};
+        {"delay", testDelay},     {"merge", testMerge}, {"shapes", testShapes},
+        {"released", testReleased}, {"delta", testDelta}};
     if (argc != 2 || !tests.count(argv[1])) {
         std::cerr << "usage: engine-tests NAME\n";
         return 2;

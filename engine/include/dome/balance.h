@@ -69,6 +69,11 @@ public:
 
     std::map<std::pair<int, int>, MergeRecord> records;  // (tree, merge node)
 
+    // Sinks whose branches are to stay as they are. At a merge of two sides
+    // where only one side holds nothing else, that side keeps its present
+    // setting whenever the other side alone can meet it.
+    std::set<int> keptSinks;
+
 private:
     struct Setting;
     struct Side;

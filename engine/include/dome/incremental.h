@@ -55,14 +55,19 @@ struct Transfer {
     std::vector<bool> whole;                           // per tree: built again whole
     std::set<std::pair<int, int>> keptNodes;           // (net, graph node) laid from the base
     int branches = 0;
+    // The base trunk's kept merges as its balance left them, by new tree and
+    // graph node, so that a merge that missed there and has not moved is
+    // not searched again
+    std::map<std::pair<int, int>, MergeRecord> seen;
 };
 
 // Lays the kept part of `baseTrunk` (canonical, on the base engine's graph)
 // on `trunk`, which holds only the new problem's ports and mux pins, and
 // builds the released loads again: whole trees where nothing of a tree is
 // kept, else one branch per branch point, hung from it.
-Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, Engine& engine, Builder& builder, Trunk& trunk,
-                       const std::vector<ReleaseRecord>& records, std::ostream& log);
+Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::map<std::pair<int, int>, MergeRecord>& seen,
+                       Engine& engine, Builder& builder, Trunk& trunk, const std::vector<ReleaseRecord>& records,
+                       std::ostream& log);
 
 // delta, shift and incremental records of an incremental solution against
 // its base
