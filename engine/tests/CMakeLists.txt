@@ -7,7 +7,7 @@ foreach(name liberty problem graph delay merge shapes released delta)
 endforeach()
 
 find_program(TCLSH tclsh REQUIRED)
-foreach(name small grid12 closed_loop sibling mux_modes bad_input unequal_arcs)
+foreach(name small grid12 closed_loop sibling mux_modes bad_input unequal_arcs incremental_same)
   add_test(NAME end_to_end_${name}
            COMMAND ${CMAKE_COMMAND} -E env DOME_ENGINE=$<TARGET_FILE:dome-engine> TCLSH=${TCLSH}
                    DATA=${CMAKE_CURRENT_SOURCE_DIR}/data WORK=${CMAKE_CURRENT_BINARY_DIR}/${name}

@@ -158,6 +158,26 @@ unequal_arcs)
     [[ $code -eq 2 ]] || fail "exit $code"
     grep -q "min_clock_tree_path and max_clock_tree_path arcs differ" err.txt || fail "message: $(cat err.txt)"
     ;;
+incremental_same)
+    # An incremental run on the problem its base was drawn on writes the base
+    # trunk, and so does its next round on a timer that agrees with it.
+    $TCLSH "$DATA/make_problem.tcl" problem.txt "$DATA" "$nldm" 1
+    solve --problem problem.txt --out base.txt --log base.log
+    solve --problem problem.txt --out round0.txt --log round0.log --base-problem problem.txt --base base.txt
+    trunk() { grep -E '^(cell|net|load|wire|via|place|predict|knob|knobcell) ' "$1"; }
+    cmp -s <(trunk base.txt) <(trunk round0.txt) || fail "round 0 changed the base trunk"
+    grep -q '^base 0 ' round0.txt || fail "no base record"
+    cells=$(grep -c '^cell ' base.txt)
+    grep -q "^incremental cells $cells $cells wire " round0.txt || fail "not every cell kept: $(grep '^incremental' round0.txt)"
+    ! grep -q '^delta [a-z]* \(added\|changed\|released\|removed\) ' round0.txt || fail "delta records of a change"
+    ! grep -q '^shift ' round0.txt || fail "a shift record"
+    { echo "dome-correction 1"; echo "units um ps fF kohm"; echo "round 1"
+      awk '$1 == "predict" { print "measured", $2, $3, $4, $5, $6 }' round0.txt
+    } > correction1.txt
+    solve --problem problem.txt --out round1.txt --log round1.log --base-problem problem.txt --base base.txt \
+        --correction correction1.txt --previous round0.txt --rounds-left 4
+    cmp -s <(trunk base.txt) <(trunk round1.txt) || fail "round 1 changed the base trunk"
+    ;;
 *)
     fail "unknown test $name"
     ;;
