@@ -287,24 +287,24 @@ releases:
 A released cell or net releases the branch below it, and a node whose loads
 are all released goes with them, so a padding chain over the routers alone is
 rebuilt with the routers. The lowest kept node above a released load is its
-branch point. The released loads below one branch point are built again as
-one subtree, with the pairing, path expansion and buffering of a first round
-under the base's rule set, and led to the branch point over free track. At its
-root the subtree gets a run of stage sites sized for the delay that the kept
-loads have behind the branch point. A tree with nothing kept is built again
-whole. Kept buffers keep their cells and sites while the new repeaters are
-chosen, so a new branch stays on the shared driver unless an isolating buffer
-is lighter. The kept sinks keep the timer's anchors of the base solution, and
-the whole trunk is timed. The merges that then miss their tolerance, the
-branch points among them, are balanced again as in a retuning round, and a
-merge that missed in the base and has not moved is left as it was. Where one
-side of a merge holds only kept sinks, that side keeps its setting whenever
-the other side alone can meet it, so the rebuilt branch takes up the change.
-Only where it cannot, delay is added to the kept side, on that side's own
-wire below the merge, which is the root of the unchanged subtree, so the
-subtree keeps its balance. A ``shift`` record gives
-the mean move of the kept sinks per clock, mode and corner where it exceeds
-1 ps.
+branch point. The released loads below one branch point are built again as one
+subtree, with the pairing, path expansion and buffering of a first round under
+the base's rule set, and led to the branch point over free track. At its root
+the subtree gets a run of stage sites sized for the delay that the kept loads
+have behind the branch point. A tree with nothing kept is built again whole.
+Kept buffers keep their cells and sites while the new repeaters are chosen, so
+a new branch stays on the shared driver unless an isolating buffer is lighter.
+The kept sinks keep the timer's anchors of the base solution, and the whole
+trunk is timed. The merges that then miss their tolerance, the branch points
+among them, are balanced again as in a retuning round, and a merge that missed
+in the base and has not moved is left as it was. Where one side of a merge
+holds only kept sinks, that side keeps its setting whenever the other side
+alone can meet it, so the rebuilt branch takes up the change. Only where it
+cannot does the search move the kept side, and delay that it adds there goes
+on that side's own wire below the merge, which is the root of the unchanged
+subtree, so the subtree keeps its balance. A ``shift`` record gives the mean
+move of the kept sinks' latency in the engine's own timing, without the
+timer's corrections, per clock, mode and corner where it exceeds 1 ps.
 
 Every later round builds the same incremental trunk and lays its previous
 round's knobs on it, so the loop runs as usual, except that an incremental run

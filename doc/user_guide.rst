@@ -954,9 +954,9 @@ delta        ``sink``, ``cell`` or ``net``, then ``kept``, ``added``,
              ``changed``, ``released`` or ``removed``, the name in this
              solution and in the base (``-`` for none), and the cause to the
              end of the line (incremental runs)
-shift        clock, mode, corner, mean move of the kept sinks (ps) and the
-             cause, where the targets moved by more than 1 ps (incremental
-             runs)
+shift        clock, mode, corner, mean move of the kept sinks' model latency
+             against the base trunk (ps) and the cause, where it is over
+             1 ps (incremental runs)
 incremental  ``cells`` kept and base buffers, ``wire`` kept and base um,
              ``sinks`` untouched and all (incremental runs)
 ============ ==================================================================

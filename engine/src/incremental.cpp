@@ -150,8 +150,6 @@ WrittenSolution parseSolution(const std::string& text, const std::string& where)
                           std::fabs(parseNumber(fields[6], where) - parseNumber(fields[4], where));
         } else if (kind == "via" && fields.size() == 5) {
             solution.nets[fields[1]].vias.insert(fields[2] + " " + fields[3] + " " + fields[4]);
-        } else if (kind == "predict" && fields.size() == 6) {
-            solution.predicted[fields[1] + " " + fields[2] + " " + fields[3]] = parseNumber(fields[4], where);
         }
     }
     return solution;
@@ -570,8 +568,17 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
     return result;
 }
 
+Latencies latenciesByName(const Problem& problem, const Predictions& predictions) {
+    Latencies latencies;
+    for (auto& entry : predictions)
+        latencies[problem.sinks[std::get<0>(entry.first)].name + " " + std::get<1>(entry.first) + " " +
+                  problem.corners[std::get<2>(entry.first)]] = entry.second.rise;
+    return latencies;
+}
+
 std::vector<std::string> deltaRecords(const Problem& problem, const Problem& baseProblem, const WrittenSolution& base,
-                                      const WrittenSolution& now, const Transfer& transfer) {
+                                      const WrittenSolution& now, const Transfer& transfer, const Latencies& baseModel,
+                                      const Latencies& model) {
     std::vector<std::string> lines;
     auto cellSite = [](const WrittenCell& cell) { return std::make_pair(nanometres(cell.x), nanometres(cell.y)); };
 
@@ -720,8 +727,8 @@ std::vector<std::string> deltaRecords(const Problem& problem, const Problem& bas
         if (transfer.releasedSinks.count(reach.sink)) continue;
         for (auto& corner : problem.corners) {
             std::string key = reach.sink + " " + reach.mode + " " + corner;
-            auto a = base.predicted.find(key), b = now.predicted.find(key);
-            if (a == base.predicted.end() || b == now.predicted.end()) continue;
+            auto a = baseModel.find(key), b = model.find(key);
+            if (a == baseModel.end() || b == model.end()) continue;
             auto& sum = moved[{reach.clock, reach.mode, corner}];
             sum.first += b->second - a->second;
             ++sum.second;

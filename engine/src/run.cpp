@@ -939,7 +939,9 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     if (incremental) {
         WrittenSolution now = parseSolution(result.solution, "the solution");
         std::string lines;
-        for (auto& line : deltaRecords(problem, base->problem, base->written, now, transfer)) {
+        Latencies baseModel = latenciesByName(base->problem, base->attempt.model);
+        Latencies model = latenciesByName(problem, kept->model);
+        for (auto& line : deltaRecords(problem, base->problem, base->written, now, transfer, baseModel, model)) {
             lines += line + "\n";
             if (line.compare(0, 6, "delta ") != 0) log << line << "\n";
         }

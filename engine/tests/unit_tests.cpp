@@ -378,22 +378,22 @@ void testDelta() {
         "net clk clk\nload clk dome_buf_0/A\nwire clk M7 1.000 0.000 1.000 2.000\n"
         "net dome_net_0 dome_buf_0/Y\nload dome_net_0 dome_buf_1/A\nwire dome_net_0 M8 1.000 2.000 3.000 2.000\n"
         "net dome_net_1 dome_buf_1/Y\nload dome_net_1 u_a/ck\nload dome_net_1 u_b/ck\n"
-        "wire dome_net_1 M8 3.000 4.000 9.000 4.000\n"
-        "predict u_a/ck func slow 100.00 30.00\npredict u_b/ck func slow 100.50 30.00\n";
+        "wire dome_net_1 M8 3.000 4.000 9.000 4.000\n";
     const std::string now = head +
         "cell dome_buf_0 BUFx4 1.000 2.000 R0\ncell dome_buf_1 BUFx8 3.000 4.000 R0\ncell dome_buf_2 BUFx4 7.000 4.000 R0\n"
         "net clk clk\nload clk dome_buf_0/A\nwire clk M7 1.000 0.000 1.000 2.000\n"
         "net dome_net_0 dome_buf_0/Y\nload dome_net_0 dome_buf_1/A\nwire dome_net_0 M8 1.000 2.000 3.000 2.000\n"
         "net dome_net_1 dome_buf_1/Y\nload dome_net_1 u_a/ck\nload dome_net_1 dome_buf_2/A\n"
         "wire dome_net_1 M8 3.000 4.000 9.000 4.000\n"
-        "net dome_net_2 dome_buf_2/Y\nload dome_net_2 u_b/ck\n"
-        "predict u_a/ck func slow 103.00 30.00\npredict u_b/ck func slow 103.20 30.00\n";
+        "net dome_net_2 dome_buf_2/Y\nload dome_net_2 u_b/ck\n";
     WrittenSolution written = parseSolution(base, "base");
     CHECK(written.rule == "wire lowratio 2 20" && written.cells.size() == 2 && written.nets.size() == 3);
     CHECK_NEAR(written.nets["dome_net_1"].length, 6.0, 1e-9);
     Transfer transfer;
     transfer.releasedSinks["u_b/ck"] = "changed: insertion tables";
-    std::vector<std::string> lines = deltaRecords(problem, problem, written, parseSolution(now, "now"), transfer);
+    Latencies before = {{"u_a/ck func slow", 100.0}, {"u_b/ck func slow", 100.5}};
+    Latencies after = {{"u_a/ck func slow", 103.0}, {"u_b/ck func slow", 103.2}};
+    std::vector<std::string> lines = deltaRecords(problem, problem, written, parseSolution(now, "now"), transfer, before, after);
     auto has = [&](const std::string& line) {
         bool found = std::find(lines.begin(), lines.end(), line) != lines.end();
         if (!found) std::cerr << "no record '" << line << "'\n";

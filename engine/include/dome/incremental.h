@@ -8,6 +8,7 @@
 
 #include "dome/balance.h"
 #include "dome/build.h"
+#include "dome/solution.h"
 
 namespace dome {
 
@@ -41,8 +42,11 @@ struct WrittenSolution {
     bool incremental = false;  // holds a base record
     std::map<std::string, WrittenCell> cells;
     std::map<std::string, WrittenNet> nets;
-    std::map<std::string, double> predicted;  // "sink mode corner"
 };
+
+// Model latency of each sink, mode and corner, keyed "sink mode corner"
+using Latencies = std::map<std::string, double>;
+Latencies latenciesByName(const Problem& problem, const Predictions& predictions);
 
 WrittenSolution parseSolution(const std::string& text, const std::string& where);
 
@@ -70,8 +74,10 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
                        std::ostream& log);
 
 // delta, shift and incremental records of an incremental solution against
-// its base
+// its base; the shift is the move of the kept sinks' model latency, which
+// the timer's corrections leave out
 std::vector<std::string> deltaRecords(const Problem& problem, const Problem& baseProblem, const WrittenSolution& base,
-                                      const WrittenSolution& now, const Transfer& transfer);
+                                      const WrittenSolution& now, const Transfer& transfer, const Latencies& baseModel,
+                                      const Latencies& model);
 
 }  // namespace dome
