@@ -686,14 +686,18 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
     }
 
     // Whole trees are balanced as in a first round, kept ones only where a
-    // merge misses
+    // merge misses. A kept tree is retuned again while that improves it,
+    // because its rebuilt branches move every merge above them and six
+    // passes left the second arrangement's trunk at 12.6 ps.
     attempt.initial = std::make_unique<Balancer>(engine, builder, trunk, anchors);
     for (size_t s = 0; s < problem.sinks.size(); ++s)
         if (!transfer.releasedSinks.count(problem.sinks[s].name)) attempt.initial->keptSinks.insert(static_cast<int>(s));
     for (size_t k = 0; k < attempt.built.size(); ++k) {
         int t = attempt.built[k];
         if (transfer.whole[k]) attempt.initial->balanceTree(t, log);
-        else attempt.initial->retuneTree(t, transfer.seen, log);
+        else
+            for (int again = 0; again < 4 && attempt.initial->retuneTree(t, transfer.seen, log) > 0; ++again) {
+            }
     }
     evaluateAttempt(attempt, problem, anchors);
     log << "incremental trunk: " << transfer.releasedSinks.size() << " sinks released, " << transfer.branches
