@@ -1012,7 +1012,7 @@ netlist drop:
    delta sink released u_router_0_1/clk u_router_0_1/clk changed: sink record and insertion tables
    delta cell removed - dome_buf_24 serves only released sinks
    delta net changed dome_net_16 dome_net_16 loads changed, wiring changed
-   incremental cells 28 63 wire 1295.5 3392.1 sinks 4 16
+   incremental cells 29 63 wire 1295.5 3392.1 sinks 4 16
 
 Correction file
 ---------------
@@ -1549,11 +1549,14 @@ and what became of it, for example:
 
    base trunk of round 0 under rule delay lowratio 2 20 laid on second_tool/problem.txt: 63 cells, worst spread 8.37 ps, trunk 369.92 fF
    incremental: net clk_noc: 2 loads rebuilt below 112.656 199.796, 423.412 ps behind the kept loads there
-   incremental trunk: 8 sinks released, 4 branches built again, worst spread 10.05 ps, trunk 363.361 fF
+   incremental trunk: 8 sinks released, 4 branches built again, worst spread 7.02 ps, trunk 362.701 fF
 
-A later round reads its previous solution's ``anchor`` records as usual. In
-the first round the kept sinks take the base solution's anchors, and the
-released ones start without. No rebuild is made in an incremental run, and
+A tree with rebuilt branches is retuned up to five times, as long as a
+retune still keeps new settings, because the new branches move every merge
+above them. On the second arrangement after the drop, one retune left the
+trunk at 12.6 ps and the second brought it to 7.0 ps. A later round reads its
+previous solution's ``anchor`` records as usual. In the first round the kept
+sinks take the base solution's anchors, and the released ones start without. No rebuild is made in an incremental run, and
 the log says ``an incremental run keeps its trunk`` where a retuning round
 would have built the trunk again.
 
