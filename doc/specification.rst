@@ -289,11 +289,15 @@ are all released goes with them, so a padding chain over the routers alone is
 rebuilt with the routers. The lowest kept node above a released load is its
 branch point. The released loads below one branch point are built again as one
 subtree, with the pairing, path expansion and buffering of a first round under
-the base's rule set, and led to the branch point over free track. At its root
-the subtree gets a run of stage sites sized for the delay that the kept loads
-have behind the branch point. A tree with nothing kept is built again whole.
-Kept buffers keep their cells and sites while the new repeaters are chosen, so
-a new branch stays on the shared driver unless an isolating buffer is lighter.
+the base's rule set, and led to the branch point over free track. Each load is
+first led to a buffer drop towards the middle of the branch's loads, of all
+the net's loads, or towards the branch point, and the three trunks are built
+side by side. At its root the subtree gets a run of stage sites sized for the
+delay that the kept loads have behind the branch point. A tree with nothing
+kept is built again whole. Kept buffers keep their cells and sites while the
+new repeaters are chosen, so a new branch stays on the shared driver unless an
+isolating buffer is lighter.
+
 The kept sinks keep the timer's anchors of the base solution, and the whole
 trunk is timed. The merges that then miss their tolerance, the branch points
 among them, are balanced again as in a retuning round, and a merge that missed
@@ -304,7 +308,10 @@ cannot does the search move the kept side, and delay that it adds there goes
 on that side's own wire below the merge, which is the root of the unchanged
 subtree, so the subtree keeps its balance. A ``shift`` record gives the mean
 move of the kept sinks' latency in the engine's own timing, without the
-timer's corrections, per clock, mode and corner where it exceeds 1 ps.
+timer's corrections, per clock, mode and corner where it exceeds 1 ps. Of the
+three trunks, one within the skew bar is preferred, then one within the stop
+spread, then the one that moves the kept sinks least where they differ by more
+than 1 ps, then the one with the least spread.
 
 Every later round builds the same incremental trunk and lays its previous
 round's knobs on it, so the loop runs as usual, except that an incremental run

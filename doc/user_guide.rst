@@ -1548,8 +1548,20 @@ and what became of it, for example:
 .. code-block:: text
 
    base trunk of round 0 under rule delay lowratio 2 20 laid on second_tool/problem.txt: 63 cells, worst spread 8.37 ps, trunk 369.92 fF
+   lead to the own loads: worst spread 7.02 ps, trunk 362.701 fF, kept sinks moved 2.83173 ps
+   lead to the net loads: worst spread 11.66 ps, trunk 356.997 fF, kept sinks moved 24.9695 ps
+   lead to the branch point: worst spread 10.91 ps, trunk 360.373 fF, kept sinks moved 19.2076 ps
+   lead to the own loads kept
    incremental: net clk_noc: 2 loads rebuilt below 112.656 199.796, 423.412 ps behind the kept loads there
    incremental trunk: 8 sinks released, 4 branches built again, worst spread 7.02 ps, trunk 362.701 fF
+
+The three ``lead`` lines are the trunks whose rebuilt loads are first led
+towards the middle of their own branch's loads, of all the net's loads, or
+towards the branch point. They are built in threads of their own, like the
+candidates of a first round. The first drop decides much of a branch's
+delay: on ``low_group`` with one pin moved by two M7 pitches, the first lead
+keeps 10 of 16 buffers and moves the kept sinks by 17.6 ps, while the other
+two keep all 16 and move nothing.
 
 A tree with rebuilt branches is retuned up to five times, as long as a
 retune still keeps new settings, because the new branches move every merge

@@ -525,6 +525,24 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log, const Bran
     }
     cx /= loads.size();
     cy /= loads.size();
+    if (branch && branch->lead == Branch::branchPoint) {
+        cx = graph_.nodes[driverNode].x;
+        cy = graph_.nodes[driverNode].y;
+    }
+    if (branch && branch->lead == Branch::netLoads) {
+        cx = cy = 0;
+        for (auto& name : net.loads) {
+            int sink = findLoadSink(problem_, name);
+            size_t at = name.find('/');
+            const Mux* mux = sink >= 0 || at == std::string::npos ? nullptr : problem_.mux(name.substr(0, at));
+            auto pin = mux ? trunk.muxPins.find({static_cast<int>(mux - problem_.muxes.data()), name.substr(at + 1)})
+                           : trunk.muxPins.end();
+            int node = sink >= 0 ? graph_.sinkNodes[sink].front() : pin != trunk.muxPins.end() ? pin->second.node : -1;
+            if (node < 0) throw InputError(problem_.path + ": load " + name + " of net " + net.name + " is neither a sink nor a mux input");
+            cx += graph_.nodes[node].x / net.loads.size();
+            cy += graph_.nodes[node].y / net.loads.size();
+        }
+    }
 
     const size_t count = graph_.nodes.size();
     std::vector<int> parent(count, -1);

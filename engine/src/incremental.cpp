@@ -157,7 +157,7 @@ WrittenSolution parseSolution(const std::string& text, const std::string& where)
 
 Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::map<std::pair<int, int>, MergeRecord>& seen,
                        Engine& engine, Builder& builder, Trunk& trunk, const std::vector<ReleaseRecord>& records,
-                       std::ostream& log) {
+                       Branch::Lead lead, std::ostream& log) {
     const Problem& problem = engine.problem;
     const Problem& baseProblem = base.problem;
     const Graph& baseGraph = base.graph;
@@ -549,6 +549,7 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
             }
             Branch& branch = entry.second;
             branch.need = kept ? sum / kept : 0;
+            branch.lead = lead;
             branch.node = trunk.trees[t].nodes[item->index[entry.first]].node;
             const Node& at = graph.nodes[branch.node];
             log << "incremental: net " << netName << ": " << branch.loads.size() << " loads rebuilt below " << at.x << " "
@@ -574,6 +575,24 @@ Latencies latenciesByName(const Problem& problem, const Predictions& predictions
         latencies[problem.sinks[std::get<0>(entry.first)].name + " " + std::get<1>(entry.first) + " " +
                   problem.corners[std::get<2>(entry.first)]] = entry.second.rise;
     return latencies;
+}
+
+std::map<std::tuple<std::string, std::string, std::string>, std::pair<double, int>> keptMoves(
+    const Problem& problem, const Transfer& transfer, const Latencies& baseModel, const Latencies& model) {
+    std::map<std::tuple<std::string, std::string, std::string>, std::pair<double, int>> moved;
+    for (auto& reach : problem.reaches) {
+        if (transfer.releasedSinks.count(reach.sink)) continue;
+        for (auto& corner : problem.corners) {
+            std::string key = reach.sink + " " + reach.mode + " " + corner;
+            auto a = baseModel.find(key), b = model.find(key);
+            if (a == baseModel.end() || b == model.end()) continue;
+            auto& sum = moved[{reach.clock, reach.mode, corner}];
+            sum.first += b->second - a->second;
+            ++sum.second;
+        }
+    }
+    for (auto& entry : moved) entry.second.first /= entry.second.second;
+    return moved;
 }
 
 std::vector<std::string> deltaRecords(const Problem& problem, const Problem& baseProblem, const WrittenSolution& base,
@@ -722,21 +741,9 @@ std::vector<std::string> deltaRecords(const Problem& problem, const Problem& bas
                     " " + std::to_string(problem.sinks.size()));
 
     // Shift of the kept sinks per clock, mode and corner, where targets moved
-    std::map<std::tuple<std::string, std::string, std::string>, std::pair<double, int>> moved;
-    for (auto& reach : problem.reaches) {
-        if (transfer.releasedSinks.count(reach.sink)) continue;
-        for (auto& corner : problem.corners) {
-            std::string key = reach.sink + " " + reach.mode + " " + corner;
-            auto a = baseModel.find(key), b = model.find(key);
-            if (a == baseModel.end() || b == model.end()) continue;
-            auto& sum = moved[{reach.clock, reach.mode, corner}];
-            sum.first += b->second - a->second;
-            ++sum.second;
-        }
-    }
     int changed = static_cast<int>(transfer.releasedSinks.size());
-    for (auto& entry : moved) {
-        double shift = entry.second.first / entry.second.second;
+    for (auto& entry : keptMoves(problem, transfer, baseModel, model)) {
+        double shift = entry.second.first;
         if (std::fabs(shift) <= 1.0) continue;
         lines.push_back("shift " + std::get<0>(entry.first) + " " + std::get<1>(entry.first) + " " + std::get<2>(entry.first) +
                         " " + fixed(shift, 2) + " mean of " + std::to_string(entry.second.second) +

@@ -280,6 +280,14 @@ struct Attempt {
     std::ostringstream log;
     std::exception_ptr error;
 
+    // An incremental trunk: how its rebuilt loads are led, what it carried
+    // over and released, the base's anchors of its kept sinks, and the most
+    // its kept sinks moved at any clock, mode and corner (ps)
+    Branch::Lead lead = Branch::ownLoads;
+    Transfer transfer;
+    Anchors baseAnchors;
+    double moved = 0;
+
     Balancer& balancer() { return retune ? *retune : again ? *again : *initial; }
 };
 
@@ -496,26 +504,20 @@ void checkReplay(const Attempt& attempt, const Problem& problem, const PreviousS
     }
 }
 
-// Candidate trunks, one per rule set, side by side. The balance reacts
-// strongly to small changes of the construction rules, and no one set wins
-// on every problem.
-Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
-                         const Anchors& anchors, std::ostream& log) {
-    for (auto& rules : allRules()) {
-        attempts.push_back(std::make_unique<Attempt>());
-        attempts.back()->rules = rules;
-    }
-    auto attemptBuild = [&problem, &models, &anchors](Attempt& attempt) {
+// Builds every attempt with `work`, each in a thread of its own. This thread
+// only waits meanwhile, and a thread that cannot start leaves its attempt to
+// this one. An attempt's error is kept with it.
+void buildSideBySide(std::vector<std::unique_ptr<Attempt>>& attempts, const std::function<void(Attempt&)>& work,
+                     std::ostream& log) {
+    auto attemptBuild = [&work](Attempt& attempt) {
         takeCore();
         try {
-            build(attempt, problem, models, anchors);
+            work(attempt);
         } catch (...) {
             attempt.error = std::current_exception();
         }
         giveCores(1);
     };
-    // This thread only waits while the candidates are built, and a thread
-    // that cannot start leaves its candidate to this one.
     giveCores(1);
     std::vector<std::thread> threads;
     size_t started = 0;
@@ -528,6 +530,42 @@ Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const 
     for (size_t k = started; k < attempts.size(); ++k) attemptBuild(*attempts[k]);
     for (auto& thread : threads) thread.join();
     takeCore();
+}
+
+// The best attempt by `better` of those built without error. The log has a
+// line for each, and one whose build found no solution is left out.
+Attempt* keepBest(std::vector<std::unique_ptr<Attempt>>& attempts, const std::function<std::string(const Attempt&)>& name,
+                  const std::function<void(const Attempt&, std::ostream&)>& describe,
+                  const std::function<bool(const Attempt&, const Attempt&)>& better, std::ostream& log) {
+    Attempt* kept = nullptr;
+    for (auto& attempt : attempts) {
+        if (attempt->error) {
+            try {
+                std::rethrow_exception(attempt->error);
+            } catch (const NoSolution& error) {
+                log << name(*attempt) << ": no solution, " << error.what() << "\n";
+                continue;
+            }
+        }
+        log << name(*attempt) << ": worst spread " << attempt->spread << " ps, trunk " << attempt->cap << " fF";
+        describe(*attempt, log);
+        log << "\n";
+        if (!kept || better(*attempt, *kept)) kept = attempt.get();
+    }
+    if (!kept) std::rethrow_exception(attempts.front()->error);
+    return kept;
+}
+
+// Candidate trunks, one per rule set, side by side. The balance reacts
+// strongly to small changes of the construction rules, and no one set wins
+// on every problem.
+Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
+                         const Anchors& anchors, std::ostream& log) {
+    for (auto& rules : allRules()) {
+        attempts.push_back(std::make_unique<Attempt>());
+        attempts.back()->rules = rules;
+    }
+    buildSideBySide(attempts, [&](Attempt& attempt) { build(attempt, problem, models, anchors); }, log);
 
     // A trunk within the skew bar first, then one within the planned slew,
     // then one that meets the stop spread, the lightest of those; where none
@@ -537,32 +575,16 @@ Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const 
     auto slewMet = [](const Attempt& a) { return a.evaluation.worstSlew <= a.engine->slewTarget + 1e-9; };
     auto spreadMet = [](const Attempt& a) { return a.spread <= kStopSpread + 1e-9; };
     auto usable = [](const Attempt& a) { return a.spread <= kSkewBar + 1e-9; };
-    Attempt* kept = nullptr;
-    for (auto& attempt : attempts) {
-        if (attempt->error) {
-            try {
-                std::rethrow_exception(attempt->error);
-            } catch (const NoSolution& error) {
-                log << "rule " << attempt->rules.name() << ": no solution, " << error.what() << "\n";
-                continue;
-            }
-        }
-        Attempt& a = *attempt;
-        log << "rule " << a.rules.name() << ": worst spread " << a.spread << " ps, trunk " << a.cap
-            << " fF, worst slew " << a.evaluation.worstSlew << " ps\n";
-        if (!kept) {
-            kept = &a;
-            continue;
-        }
-        Attempt& b = *kept;
-        bool better = usable(a) != usable(b)       ? usable(a)
-                      : slewMet(a) != slewMet(b)     ? slewMet(a)
-                      : spreadMet(a) != spreadMet(b) ? spreadMet(a)
-                      : spreadMet(a)                 ? a.cap < b.cap - 1e-9
-                                                     : a.spread < b.spread - 1e-9;
-        if (better) kept = &a;
-    }
-    if (!kept) std::rethrow_exception(attempts.front()->error);
+    auto name = [](const Attempt& a) { return "rule " + a.rules.name(); };
+    auto describe = [](const Attempt& a, std::ostream& out) { out << ", worst slew " << a.evaluation.worstSlew << " ps"; };
+    auto better = [&](const Attempt& a, const Attempt& b) {
+        return usable(a) != usable(b)       ? usable(a)
+               : slewMet(a) != slewMet(b)     ? slewMet(a)
+               : spreadMet(a) != spreadMet(b) ? spreadMet(a)
+               : spreadMet(a)                 ? a.cap < b.cap - 1e-9
+                                              : a.spread < b.spread - 1e-9;
+    };
+    Attempt* kept = keepBest(attempts, name, describe, better, log);
     log << "rule " << kept->rules.name() << " kept\n";
     log << kept->log.str();
     return kept;
@@ -652,8 +674,10 @@ void layBase(Base& base, const RunRequest& request, std::ostream& log) {
 // that then miss balanced again. Every round builds it the same way, so
 // that a later round can lay its previous round's knobs on it.
 void buildIncremental(Attempt& attempt, const Problem& problem, const Models& models, Base& base,
-                      const std::vector<ReleaseRecord>& released, Transfer& transfer, Anchors& anchors,
-                      std::ostream& log) {
+                      const std::vector<ReleaseRecord>& released) {
+    std::ostringstream& log = attempt.log;
+    Transfer& transfer = attempt.transfer;
+    Anchors& anchors = attempt.baseAnchors;
     attempt.rules = base.attempt.rules;
     startAttempt(attempt, problem, models);
     Engine& engine = *attempt.engine;
@@ -671,7 +695,8 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
         trunk.freshName = std::max(trunk.freshName, number + 1);
     }
 
-    transfer = transferTrunk(*base.attempt.engine, *base.attempt.trunk, base.seen, engine, builder, trunk, released, log);
+    transfer = transferTrunk(*base.attempt.engine, *base.attempt.trunk, base.seen, engine, builder, trunk, released,
+                             attempt.lead, log);
     attempt.built = transfer.built;
 
     // The timer's figures of the base trunk still hold for the kept sinks.
@@ -700,8 +725,45 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
             }
     }
     evaluateAttempt(attempt, problem, anchors);
+    Latencies baseModel = latenciesByName(base.problem, base.attempt.model);
+    for (auto& entry : keptMoves(problem, transfer, baseModel, latenciesByName(problem, attempt.model)))
+        attempt.moved = std::max(attempt.moved, std::fabs(entry.second.first));
+}
+
+// Incremental trunks whose rebuilt loads are led each way, side by side. The
+// balance of a rebuilt branch reacts strongly to its first drop: on a moved
+// pin of low_group, leading the load to its own middle kept 10 of 16
+// buffers, and leading it as the whole net does kept all 16.
+Attempt* buildIncrementals(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
+                           Base& base, const std::vector<ReleaseRecord>& released, std::ostream& log) {
+    for (Branch::Lead lead : {Branch::ownLoads, Branch::netLoads, Branch::branchPoint}) {
+        attempts.push_back(std::make_unique<Attempt>());
+        attempts.back()->lead = lead;
+    }
+    buildSideBySide(attempts, [&](Attempt& attempt) { buildIncremental(attempt, problem, models, base, released); }, log);
+
+    // Within the skew bar first, then within the stop spread, then the one
+    // that moves the kept sinks least (by more than 1 ps), then the least
+    // spread
+    auto name = [](const Attempt& a) {
+        static const char* leads[] = {"own loads", "net loads", "branch point"};
+        return std::string("lead to the ") + leads[a.lead];
+    };
+    auto describe = [](const Attempt& a, std::ostream& out) { out << ", kept sinks moved " << a.moved << " ps"; };
+    auto usable = [](const Attempt& a) { return a.spread <= kSkewBar + 1e-9; };
+    auto met = [](const Attempt& a) { return a.spread <= kStopSpread + 1e-9; };
+    auto better = [&](const Attempt& a, const Attempt& b) {
+        return usable(a) != usable(b)              ? usable(a)
+               : met(a) != met(b)                  ? met(a)
+               : std::fabs(a.moved - b.moved) > 1.0 ? a.moved < b.moved
+                                                    : a.spread < b.spread - 1e-9;
+    };
+    Attempt* kept = keepBest(attempts, name, describe, better, log);
+    log << name(*kept) << " kept\n" << kept->log.str();
+    const Transfer& transfer = kept->transfer;
     log << "incremental trunk: " << transfer.releasedSinks.size() << " sinks released, " << transfer.branches
-        << " branches built again, worst spread " << attempt.spread << " ps, trunk " << attempt.cap << " fF\n";
+        << " branches built again, worst spread " << kept->spread << " ps, trunk " << kept->cap << " fF\n";
+    return kept;
 }
 
 // The unmet merge with the largest residual, or null
@@ -755,8 +817,6 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     const bool incremental = !request.basePath.empty();
     std::unique_ptr<Base> base;
     std::vector<ReleaseRecord> released;
-    Transfer transfer;
-    Anchors baseAnchors;
     if (incremental && !request.checkOnly) {
         if (!request.releasedPath.empty()) released = readReleased(request.releasedPath);
         base = std::make_unique<Base>();
@@ -778,22 +838,23 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     extras.round = round;
     bool restart = false;
     if (round == 0 && incremental) {
-        attempts.push_back(std::make_unique<Attempt>());
-        kept = attempts.back().get();
-        buildIncremental(*kept, problem, models, *base, released, transfer, baseAnchors, log);
-        anchors = baseAnchors;
+        kept = buildIncrementals(attempts, problem, models, *base, released, log);
+        anchors = kept->baseAnchors;
         for (int t : kept->built) kept->balancer().survey(t);
     } else if (round == 0) {
         kept = buildCandidates(attempts, problem, models, anchors, log);
         for (int t : kept->built) kept->balancer().survey(t);
     } else {
         // The previous trunk, rebuilt under its rule set with its knobs
-        attempts.push_back(std::make_unique<Attempt>());
-        kept = attempts.back().get();
-        kept->rules = rulesNamed(previous.rule, request.previousPath);
         static const Anchors none;
-        if (incremental) buildIncremental(*kept, problem, models, *base, released, transfer, baseAnchors, log);
-        else build(*kept, problem, models, none);
+        if (incremental) {
+            kept = buildIncrementals(attempts, problem, models, *base, released, log);
+        } else {
+            attempts.push_back(std::make_unique<Attempt>());
+            kept = attempts.back().get();
+            kept->rules = rulesNamed(previous.rule, request.previousPath);
+            build(*kept, problem, models, none);
+        }
         replayKnobs(*kept, problem, previous, request.previousPath);
         Anchors before = anchorsByIndex(problem, previous.anchors);
         evaluateAttempt(*kept, problem, before);
@@ -945,7 +1006,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
         std::string lines;
         Latencies baseModel = latenciesByName(base->problem, base->attempt.model);
         Latencies model = latenciesByName(problem, kept->model);
-        for (auto& line : deltaRecords(problem, base->problem, base->written, now, transfer, baseModel, model)) {
+        for (auto& line : deltaRecords(problem, base->problem, base->written, now, kept->transfer, baseModel, model)) {
             lines += line + "\n";
             if (line.compare(0, 6, "delta ") != 0) log << line << "\n";
         }

@@ -11,11 +11,15 @@ namespace dome {
 
 // Loads of one net rebuilt below a node of its kept tree: the node, the
 // loads and the delay the kept loads below that node have at the first
-// corner (ps), which the new branch should make up
+// corner (ps), which the new branch should make up. Each load is first led
+// to a buffer drop towards the middle of the branch's loads, of all the
+// net's loads, or towards the node, by `lead`.
 struct Branch {
+    enum Lead { ownLoads, netLoads, branchPoint };
     int node = -1;
     double need = 0;
     std::vector<std::string> loads;
+    Lead lead = ownLoads;
 };
 
 class Builder {

@@ -4,6 +4,7 @@
 #include <ostream>
 #include <set>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "dome/balance.h"
@@ -71,7 +72,12 @@ struct Transfer {
 // kept, else one branch per branch point, hung from it.
 Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::map<std::pair<int, int>, MergeRecord>& seen,
                        Engine& engine, Builder& builder, Trunk& trunk, const std::vector<ReleaseRecord>& records,
-                       std::ostream& log);
+                       Branch::Lead lead, std::ostream& log);
+
+// Mean move of the kept sinks' latency from `baseModel` to `model` per
+// clock, mode and corner, with the number of sinks
+std::map<std::tuple<std::string, std::string, std::string>, std::pair<double, int>> keptMoves(
+    const Problem& problem, const Transfer& transfer, const Latencies& baseModel, const Latencies& model);
 
 // delta, shift and incremental records of an incremental solution against
 // its base; the shift is the move of the kept sinks' model latency, which
