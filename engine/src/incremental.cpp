@@ -343,8 +343,13 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
                 continue;
             }
             const std::string& layer = baseGraph.tracks[baseGraph.nodes[n.node].track].layer;
+            // The wire above the node belongs to the net of the nearest driver
+            // above it, as the base solution names it
+            int driver = n.parent;
+            while (driver > 0 && tree.nodes[driver].buffer.empty()) driver = tree.nodes[driver].parent;
+            const std::string wireNet = driver > 0 ? names.outputNet[t][driver] : net.name;
             if (mapped < 0) {
-                release("wire of net " + net.name + " on " + layer + " leaves the problem's tracks");
+                release("wire of net " + wireNet + " on " + layer + " leaves the problem's tracks");
                 continue;
             }
             item.mapped[i] = mapped;
@@ -353,7 +358,7 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
                 laidParent[i] = up;
                 item.path[i] = trackPath(item.mapped[up], mapped, n.via);
                 if (item.path[i].empty()) {
-                    release("wire of net " + net.name + " on " + layer + " crosses a blockage of the problem");
+                    release("wire of net " + wireNet + " on " + layer + " crosses a blockage of the problem");
                     continue;
                 }
             }
