@@ -201,7 +201,10 @@ on each of the following:
 * a file of another format version, a short or unknown record, or other units,
 * a change list replayed on a database whose trunk inputs give another
   checksum, with the first changed item named, or that already holds the
-  trunk's buffers.
+  trunk's buffers,
+* in an incremental run, a base solution whose trunk does not lay again on
+  its own problem, with the first misfit named, or a released record that
+  names nothing of the base solution.
 
 A changed partition view is not an error. It releases the view's sinks
 (`Incremental mode`_).
@@ -259,6 +262,64 @@ released sinks, nets and cells are listed with their causes, and the
 incremental run rebuilds them with the changed branches. The report lists the
 segments released by a taken site or a crossed obstruction apart from the ones
 released by a changed sink.
+
+The engine is given the base run's problem and kept solution with the new
+problem in every round of the closed loop. It first lays the base trunk again
+on the base problem as a later round of that run would, building the trunk of
+the ``rule`` record and laying the ``knob`` records on it, and stops with
+status 2 where that trunk does not give the solution's ``predict`` records
+back within 0.02 ps or holds other cells. A base solution that is itself
+incremental holds no whole trunk to lay again and is refused the same way.
+The kept part is then carried to the new problem's graph. A graph node is the
+same node where its layer, position and kind (crossing, buffer drop, sink pin
+or mux pin) are the same, and sinks and muxes are matched by name. A plain
+track node that the new graph lacks is passed over while the track between
+its neighbours is still free. Besides the replay's records, the engine
+releases:
+
+* every sink whose ``sink`` record or insertion tables differ from the base
+  problem's, or that the base problem lacks,
+* every kept buffer whose site is not a free site of the new problem,
+* every kept wire or via whose graph nodes the new graph lacks, or whose
+  track a blockage now cuts,
+* every pin of a clock mux that the new problem places elsewhere.
+
+A released cell or net releases the branch below it, and a node whose loads
+are all released goes with them, so a padding chain over the routers alone is
+rebuilt with the routers. The lowest kept node above a released load is its
+branch point. The released loads below one branch point are built again as one
+subtree, with the pairing, path expansion and buffering of a first round under
+the base's rule set, and led to the branch point over free track. Each load is
+first led to a buffer drop towards the middle of the branch's loads, of all
+the net's loads, or towards the branch point, and the three trunks are built
+side by side. At its root the subtree gets a run of stage sites sized for the
+delay that the kept loads have behind the branch point. A tree with nothing
+kept is built again whole. Kept buffers keep their cells and sites while the
+new repeaters are chosen, so a new branch stays on the shared driver unless an
+isolating buffer is lighter.
+
+The kept sinks keep the timer's anchors of the base solution, and the whole
+trunk is timed. The merges that then miss their tolerance, the branch points
+among them, are balanced again as in a retuning round, and a merge that missed
+in the base and has not moved is left as it was. Where one side of a merge
+holds only kept sinks, that side keeps its setting whenever the other side
+alone can meet it, so the rebuilt branch takes up the change. Only where it
+cannot does the search move the kept side, and delay that it adds there goes
+on that side's own wire below the merge, which is the root of the unchanged
+subtree, so the subtree keeps its balance. A ``shift`` record gives the mean
+move of the kept sinks' latency in the engine's own timing, without the
+timer's corrections, per clock, mode and corner where it exceeds 1 ps. Of the
+three trunks, one within the skew bar is preferred, then one within the stop
+spread, then the one that moves the kept sinks least where they differ by more
+than 1 ps, then the one with the least spread.
+
+Every later round builds the same incremental trunk and lays its previous
+round's knobs on it, so the loop runs as usual, except that an incremental run
+never builds its trunk again from scratch. Where nothing changed, the base
+trunk is written unchanged. Kept buffers keep their names and new ones are
+numbered on from the base's highest. The solution's ``delta`` records give
+every cell, net and sink of either solution with what became of it, and its
+``incremental`` record gives the kept buffers, kept wire and untouched sinks.
 
 The test chip
 =============

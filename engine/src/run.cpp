@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <fstream>
 #include <functional>
 #include <iomanip>
 #include <memory>
@@ -16,6 +17,7 @@
 #include "dome/check.h"
 #include "dome/correction.h"
 #include "dome/error.h"
+#include "dome/incremental.h"
 #include "dome/place.h"
 #include "dome/solution.h"
 
@@ -278,6 +280,14 @@ struct Attempt {
     std::ostringstream log;
     std::exception_ptr error;
 
+    // An incremental trunk: how its rebuilt loads are led, what it carried
+    // over and released, the base's anchors of its kept sinks, and the most
+    // its kept sinks moved at any clock, mode and corner (ps)
+    Branch::Lead lead = Branch::ownLoads;
+    Transfer transfer;
+    Anchors baseAnchors;
+    double moved = 0;
+
     Balancer& balancer() { return retune ? *retune : again ? *again : *initial; }
 };
 
@@ -300,16 +310,22 @@ void evaluateAttempt(Attempt& attempt, const Problem& problem, const Anchors& an
     attempt.cap = attempt.evaluation.wireCap + attempt.evaluation.pinCap;
 }
 
+// Graph, engine and builder of an attempt, and its trunk with the ports and
+// mux pins only
+void startAttempt(Attempt& attempt, const Problem& problem, const Models& models) {
+    attempt.graph = std::make_unique<Graph>(buildGraph(problem));
+    attempt.engine = std::make_unique<Engine>(problem, models, *attempt.graph);
+    attempt.engine->rules = attempt.rules;
+    attempt.builder = std::make_unique<Builder>(*attempt.engine);
+    attempt.trunk = std::make_unique<Trunk>(attempt.builder->start());
+}
+
 void build(Attempt& attempt, const Problem& problem, const Models& models, const Anchors& anchors) {
     std::ostringstream& log = attempt.log;
-    attempt.graph = std::make_unique<Graph>(buildGraph(problem));
+    startAttempt(attempt, problem, models);
     Graph& graph = *attempt.graph;
-    attempt.engine = std::make_unique<Engine>(problem, models, graph);
     Engine& engine = *attempt.engine;
-    engine.rules = attempt.rules;
-    attempt.builder = std::make_unique<Builder>(engine);
     Builder& builder = *attempt.builder;
-    attempt.trunk = std::make_unique<Trunk>(builder.start());
     Trunk& trunk = *attempt.trunk;
 
     // Shared trees, mux output nets first, each balanced as soon as it is
@@ -472,26 +488,36 @@ void replayKnobs(Attempt& attempt, const Problem& problem, const PreviousSolutio
             }
 }
 
-// Candidate trunks, one per rule set, side by side. The balance reacts
-// strongly to small changes of the construction rules, and no one set wins
-// on every problem.
-Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
-                         const Anchors& anchors, std::ostream& log) {
-    for (auto& rules : allRules()) {
-        attempts.push_back(std::make_unique<Attempt>());
-        attempts.back()->rules = rules;
+// The trunk laid from a previous solution must give its predictions back.
+void checkReplay(const Attempt& attempt, const Problem& problem, const PreviousSolution& previous, const std::string& path) {
+    for (auto& entry : attempt.evaluation.predictions) {
+        auto key = std::make_tuple(problem.sinks[std::get<0>(entry.first)].name, std::get<1>(entry.first),
+                                   problem.corners[std::get<2>(entry.first)]);
+        auto written = previous.predicted.find(key);
+        if (written != previous.predicted.end() && std::fabs(written->second.latency - entry.second.rise) > 0.02) {
+            std::ostringstream message;
+            message << path << ": its knob records under rule " << previous.rule << " give " << std::get<0>(key) << " "
+                    << std::get<1>(key) << " " << std::get<2>(key) << " " << std::fixed << std::setprecision(2)
+                    << entry.second.rise << " ps, where it predicts " << written->second.latency << " ps";
+            throw InputError(message.str());
+        }
     }
-    auto attemptBuild = [&problem, &models, &anchors](Attempt& attempt) {
+}
+
+// Builds every attempt with `work`, each in a thread of its own. This thread
+// only waits meanwhile, and a thread that cannot start leaves its attempt to
+// this one. An attempt's error is kept with it.
+void buildSideBySide(std::vector<std::unique_ptr<Attempt>>& attempts, const std::function<void(Attempt&)>& work,
+                     std::ostream& log) {
+    auto attemptBuild = [&work](Attempt& attempt) {
         takeCore();
         try {
-            build(attempt, problem, models, anchors);
+            work(attempt);
         } catch (...) {
             attempt.error = std::current_exception();
         }
         giveCores(1);
     };
-    // This thread only waits while the candidates are built, and a thread
-    // that cannot start leaves its candidate to this one.
     giveCores(1);
     std::vector<std::thread> threads;
     size_t started = 0;
@@ -504,6 +530,42 @@ Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const 
     for (size_t k = started; k < attempts.size(); ++k) attemptBuild(*attempts[k]);
     for (auto& thread : threads) thread.join();
     takeCore();
+}
+
+// The best attempt by `better` of those built without error. The log has a
+// line for each, and one whose build found no solution is left out.
+Attempt* keepBest(std::vector<std::unique_ptr<Attempt>>& attempts, const std::function<std::string(const Attempt&)>& name,
+                  const std::function<void(const Attempt&, std::ostream&)>& describe,
+                  const std::function<bool(const Attempt&, const Attempt&)>& better, std::ostream& log) {
+    Attempt* kept = nullptr;
+    for (auto& attempt : attempts) {
+        if (attempt->error) {
+            try {
+                std::rethrow_exception(attempt->error);
+            } catch (const NoSolution& error) {
+                log << name(*attempt) << ": no solution, " << error.what() << "\n";
+                continue;
+            }
+        }
+        log << name(*attempt) << ": worst spread " << attempt->spread << " ps, trunk " << attempt->cap << " fF";
+        describe(*attempt, log);
+        log << "\n";
+        if (!kept || better(*attempt, *kept)) kept = attempt.get();
+    }
+    if (!kept) std::rethrow_exception(attempts.front()->error);
+    return kept;
+}
+
+// Candidate trunks, one per rule set, side by side. The balance reacts
+// strongly to small changes of the construction rules, and no one set wins
+// on every problem.
+Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
+                         const Anchors& anchors, std::ostream& log) {
+    for (auto& rules : allRules()) {
+        attempts.push_back(std::make_unique<Attempt>());
+        attempts.back()->rules = rules;
+    }
+    buildSideBySide(attempts, [&](Attempt& attempt) { build(attempt, problem, models, anchors); }, log);
 
     // A trunk within the skew bar first, then one within the planned slew,
     // then one that meets the stop spread, the lightest of those; where none
@@ -513,32 +575,16 @@ Attempt* buildCandidates(std::vector<std::unique_ptr<Attempt>>& attempts, const 
     auto slewMet = [](const Attempt& a) { return a.evaluation.worstSlew <= a.engine->slewTarget + 1e-9; };
     auto spreadMet = [](const Attempt& a) { return a.spread <= kStopSpread + 1e-9; };
     auto usable = [](const Attempt& a) { return a.spread <= kSkewBar + 1e-9; };
-    Attempt* kept = nullptr;
-    for (auto& attempt : attempts) {
-        if (attempt->error) {
-            try {
-                std::rethrow_exception(attempt->error);
-            } catch (const NoSolution& error) {
-                log << "rule " << attempt->rules.name() << ": no solution, " << error.what() << "\n";
-                continue;
-            }
-        }
-        Attempt& a = *attempt;
-        log << "rule " << a.rules.name() << ": worst spread " << a.spread << " ps, trunk " << a.cap
-            << " fF, worst slew " << a.evaluation.worstSlew << " ps\n";
-        if (!kept) {
-            kept = &a;
-            continue;
-        }
-        Attempt& b = *kept;
-        bool better = usable(a) != usable(b)       ? usable(a)
-                      : slewMet(a) != slewMet(b)     ? slewMet(a)
-                      : spreadMet(a) != spreadMet(b) ? spreadMet(a)
-                      : spreadMet(a)                 ? a.cap < b.cap - 1e-9
-                                                     : a.spread < b.spread - 1e-9;
-        if (better) kept = &a;
-    }
-    if (!kept) std::rethrow_exception(attempts.front()->error);
+    auto name = [](const Attempt& a) { return "rule " + a.rules.name(); };
+    auto describe = [](const Attempt& a, std::ostream& out) { out << ", worst slew " << a.evaluation.worstSlew << " ps"; };
+    auto better = [&](const Attempt& a, const Attempt& b) {
+        return usable(a) != usable(b)       ? usable(a)
+               : slewMet(a) != slewMet(b)     ? slewMet(a)
+               : spreadMet(a) != spreadMet(b) ? spreadMet(a)
+               : spreadMet(a)                 ? a.cap < b.cap - 1e-9
+                                              : a.spread < b.spread - 1e-9;
+    };
+    Attempt* kept = keepBest(attempts, name, describe, better, log);
     log << "rule " << kept->rules.name() << " kept\n";
     log << kept->log.str();
     return kept;
@@ -554,6 +600,170 @@ Anchors anchorsByIndex(const Problem& problem,
         anchors[{sink, std::get<1>(entry.first), corner}] = entry.second;
     }
     return anchors;
+}
+
+// The run that drew the trunk an incremental run keeps: its problem with the
+// mux placed as that run placed it, and its kept trunk laid again from its
+// solution as a later round would lay it
+struct Base {
+    Problem problem;
+    Models models;
+    Attempt attempt;
+    PreviousSolution solution;
+    WrittenSolution written;
+    Anchors anchors;
+    std::map<std::pair<int, int>, MergeRecord> seen;  // merge residuals as the base balance left them
+};
+
+void layBase(Base& base, const RunRequest& request, std::ostream& log) {
+    const std::string& path = request.basePath;
+    base.problem = readProblem(request.baseProblemPath);
+    checkProblem(base.problem);
+    base.models = loadModels(base.problem);
+    std::ostringstream quiet;
+    placeMuxes(base.problem, base.models, quiet);
+    std::ifstream input(path);
+    if (!input) throw InputError("cannot open base solution " + path);
+    std::ostringstream text;
+    text << input.rdbuf();
+    base.written = parseSolution(text.str(), path);
+    if (base.written.incremental)
+        throw InputError(path + ": an incremental run's solution holds no whole trunk to keep (its base record)");
+    base.solution = readPreviousSolution(path, base.problem);
+    if (base.solution.rule.empty()) throw InputError(path + ": no rule record");
+
+    Attempt& attempt = base.attempt;
+    attempt.rules = rulesNamed(base.solution.rule, path);
+    static const Anchors none;
+    build(attempt, base.problem, base.models, none);
+    replayKnobs(attempt, base.problem, base.solution, path);
+    base.anchors = anchorsByIndex(base.problem, base.solution.anchors);
+    evaluateAttempt(attempt, base.problem, base.anchors);
+    checkReplay(attempt, base.problem, base.solution, path);
+    Balancer survey(*attempt.engine, *attempt.builder, *attempt.trunk, base.anchors);
+    for (int t : attempt.built) survey.survey(t);
+    base.seen = survey.records;
+
+    // The cells as the base solution names and places them
+    Naming naming = nameTrunk(base.problem, *attempt.trunk);
+    size_t cells = 0;
+    for (size_t t = 0; t < attempt.trunk->trees.size(); ++t)
+        for (size_t i = 0; i < attempt.trunk->trees[t].nodes.size(); ++i) {
+            const TreeNode& n = attempt.trunk->trees[t].nodes[i];
+            if (n.buffer.empty()) continue;
+            ++cells;
+            const std::string& name = naming.bufferName[t][i];
+            auto written = base.written.cells.find(name);
+            if (written == base.written.cells.end() || written->second.master != n.buffer ||
+                nanometres(written->second.x) != nanometres(n.placement.x) ||
+                nanometres(written->second.y) != nanometres(n.placement.y))
+                throw InputError(path + ": its trunk laid on " + request.baseProblemPath + " gives " + name + " " + n.buffer +
+                                 " at " + std::to_string(n.placement.x) + " " + std::to_string(n.placement.y) +
+                                 ", which the solution does not hold");
+        }
+    if (cells != base.written.cells.size())
+        throw InputError(path + ": its trunk laid on " + request.baseProblemPath + " holds " + std::to_string(cells) +
+                         " cells, the solution " + std::to_string(base.written.cells.size()));
+    log << "base trunk of round " << base.written.round << " under rule " << base.solution.rule << " laid on "
+        << request.baseProblemPath << ": " << cells << " cells, worst spread " << attempt.spread << " ps, trunk "
+        << attempt.cap << " fF\n";
+}
+
+// The incremental trunk: the base trunk's kept part on the problem's graph,
+// the released loads built again under the base's rule set, and the merges
+// that then miss balanced again. Every round builds it the same way, so
+// that a later round can lay its previous round's knobs on it.
+void buildIncremental(Attempt& attempt, const Problem& problem, const Models& models, Base& base,
+                      const std::vector<ReleaseRecord>& released) {
+    std::ostringstream& log = attempt.log;
+    Transfer& transfer = attempt.transfer;
+    Anchors& anchors = attempt.baseAnchors;
+    attempt.rules = base.attempt.rules;
+    startAttempt(attempt, problem, models);
+    Engine& engine = *attempt.engine;
+    Builder& builder = *attempt.builder;
+    Trunk& trunk = *attempt.trunk;
+
+    // Kept buffers keep their numbers, new ones count on from the highest
+    for (auto& cell : base.written.cells) {
+        const std::string prefix = "dome_buf_";
+        if (cell.first.compare(0, prefix.size(), prefix) != 0) continue;
+        const std::string digits = cell.first.substr(prefix.size());
+        if (digits.empty() || digits.find_first_not_of("0123456789") != std::string::npos || digits.size() > 9) continue;
+        int number = std::stoi(digits);
+        trunk.baseNames[{nanometres(cell.second.x), nanometres(cell.second.y)}] = number;
+        trunk.freshName = std::max(trunk.freshName, number + 1);
+    }
+
+    transfer = transferTrunk(*base.attempt.engine, *base.attempt.trunk, base.seen, engine, builder, trunk, released,
+                             attempt.lead, log);
+    attempt.built = transfer.built;
+
+    // The timer's figures of the base trunk still hold for the kept sinks.
+    anchors.clear();
+    for (auto& entry : base.solution.anchors) {
+        const std::string& name = std::get<0>(entry.first);
+        const Sink* sink = problem.sink(name);
+        if (!sink || transfer.releasedSinks.count(name)) continue;
+        int corner = static_cast<int>(std::find(problem.corners.begin(), problem.corners.end(), std::get<2>(entry.first)) -
+                                      problem.corners.begin());
+        anchors[{static_cast<int>(sink - problem.sinks.data()), std::get<1>(entry.first), corner}] = entry.second;
+    }
+
+    // Whole trees are balanced as in a first round, kept ones only where a
+    // merge misses. A kept tree is retuned again while that improves it,
+    // because its rebuilt branches move every merge above them and six
+    // passes left the second arrangement's trunk at 12.6 ps.
+    attempt.initial = std::make_unique<Balancer>(engine, builder, trunk, anchors);
+    for (size_t s = 0; s < problem.sinks.size(); ++s)
+        if (!transfer.releasedSinks.count(problem.sinks[s].name)) attempt.initial->keptSinks.insert(static_cast<int>(s));
+    for (size_t k = 0; k < attempt.built.size(); ++k) {
+        int t = attempt.built[k];
+        if (transfer.whole[k]) attempt.initial->balanceTree(t, log);
+        else
+            for (int again = 0; again < 4 && attempt.initial->retuneTree(t, transfer.seen, log) > 0; ++again) {
+            }
+    }
+    evaluateAttempt(attempt, problem, anchors);
+    Latencies baseModel = latenciesByName(base.problem, base.attempt.model);
+    for (auto& entry : keptMoves(problem, transfer, baseModel, latenciesByName(problem, attempt.model)))
+        attempt.moved = std::max(attempt.moved, std::fabs(entry.second.first));
+}
+
+// Incremental trunks whose rebuilt loads are led each way, side by side. The
+// balance of a rebuilt branch reacts strongly to its first drop: on a moved
+// pin of low_group, leading the load to its own middle kept 10 of 16
+// buffers, and leading it as the whole net does kept all 16.
+Attempt* buildIncrementals(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
+                           Base& base, const std::vector<ReleaseRecord>& released, std::ostream& log) {
+    for (Branch::Lead lead : {Branch::ownLoads, Branch::netLoads, Branch::branchPoint}) {
+        attempts.push_back(std::make_unique<Attempt>());
+        attempts.back()->lead = lead;
+    }
+    buildSideBySide(attempts, [&](Attempt& attempt) { buildIncremental(attempt, problem, models, base, released); }, log);
+
+    // Within the skew bar first, then within the stop spread, then the one
+    // that moves the kept sinks least (by more than 1 ps), then the least
+    // spread
+    auto name = [](const Attempt& a) {
+        static const char* leads[] = {"own loads", "net loads", "branch point"};
+        return std::string("lead to the ") + leads[a.lead];
+    };
+    auto describe = [](const Attempt& a, std::ostream& out) { out << ", kept sinks moved " << a.moved << " ps"; };
+    auto usable = [](const Attempt& a) { return a.spread <= kSkewBar + 1e-9; };
+    auto met = [](const Attempt& a) { return a.spread <= kStopSpread + 1e-9; };
+    auto better = [&](const Attempt& a, const Attempt& b) {
+        return usable(a) != usable(b)              ? usable(a)
+               : met(a) != met(b)                  ? met(a)
+               : std::fabs(a.moved - b.moved) > 1.0 ? a.moved < b.moved
+                                                    : a.spread < b.spread - 1e-9;
+    };
+    Attempt* kept = keepBest(attempts, name, describe, better, log);
+    log << name(*kept) << " kept\n" << kept->log.str();
+    const Transfer& transfer = kept->transfer;
+    log << "incremental trunk: " << transfer.releasedSinks.size() << " sinks released, " << transfer.branches
+        << " branches built again, worst spread " << kept->spread << " ps, trunk " << kept->cap << " fF\n";
+    return kept;
 }
 
 // The unmet merge with the largest residual, or null
@@ -602,9 +812,24 @@ RunResult run(const RunRequest& request, std::ostream& log) {
             << previous.rule << "\n";
     }
 
+    // Incremental run: the base trunk first, so that a base that does not
+    // lay again stops the run before anything else is built
+    const bool incremental = !request.basePath.empty();
+    std::unique_ptr<Base> base;
+    std::vector<ReleaseRecord> released;
+    if (incremental && !request.checkOnly) {
+        if (!request.releasedPath.empty()) released = readReleased(request.releasedPath);
+        base = std::make_unique<Base>();
+        layBase(*base, request, log);
+        if (round > 0 && previous.rule != base->solution.rule)
+            throw InputError(request.previousPath + ": rule " + previous.rule + ", where the base trunk's is " +
+                             base->solution.rule);
+    }
+
     RunResult result;
     if (request.checkOnly) return result;
-    std::vector<std::string> placed = placeMuxes(problem, models, log);
+    std::vector<std::string> placed =
+        incremental ? placeMuxesAs(problem, base->problem, models, log) : placeMuxes(problem, models, log);
 
     std::vector<std::unique_ptr<Attempt>> attempts;
     Attempt* kept = nullptr;
@@ -612,32 +837,28 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     SolutionExtras extras;
     extras.round = round;
     bool restart = false;
-    if (round == 0) {
+    if (round == 0 && incremental) {
+        kept = buildIncrementals(attempts, problem, models, *base, released, log);
+        anchors = kept->baseAnchors;
+        for (int t : kept->built) kept->balancer().survey(t);
+    } else if (round == 0) {
         kept = buildCandidates(attempts, problem, models, anchors, log);
         for (int t : kept->built) kept->balancer().survey(t);
     } else {
         // The previous trunk, rebuilt under its rule set with its knobs
-        attempts.push_back(std::make_unique<Attempt>());
-        kept = attempts.back().get();
-        kept->rules = rulesNamed(previous.rule, request.previousPath);
         static const Anchors none;
-        build(*kept, problem, models, none);
+        if (incremental) {
+            kept = buildIncrementals(attempts, problem, models, *base, released, log);
+        } else {
+            attempts.push_back(std::make_unique<Attempt>());
+            kept = attempts.back().get();
+            kept->rules = rulesNamed(previous.rule, request.previousPath);
+            build(*kept, problem, models, none);
+        }
         replayKnobs(*kept, problem, previous, request.previousPath);
         Anchors before = anchorsByIndex(problem, previous.anchors);
         evaluateAttempt(*kept, problem, before);
-        for (auto& entry : kept->evaluation.predictions) {
-            auto key = std::make_tuple(problem.sinks[std::get<0>(entry.first)].name, std::get<1>(entry.first),
-                                       problem.corners[std::get<2>(entry.first)]);
-            auto written = previous.predicted.find(key);
-            if (written != previous.predicted.end() && std::fabs(written->second.latency - entry.second.rise) > 0.02) {
-                std::ostringstream message;
-                message << request.previousPath << ": its knob records under rule " << previous.rule << " give "
-                        << std::get<0>(key) << " " << std::get<1>(key) << " " << std::get<2>(key) << " " << std::fixed
-                        << std::setprecision(2) << entry.second.rise << " ps, where it predicts " << written->second.latency
-                        << " ps";
-                throw InputError(message.str());
-            }
-        }
+        checkReplay(*kept, problem, previous, request.previousPath);
         log << "round " << round << " keeps the trunk of rule " << previous.rule << ", worst spread " << kept->spread
             << " ps as the previous round predicted it\n";
 
@@ -692,7 +913,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
             // rebuilt again, since a new tree's first pass is rarely its
             // best and rebuilding on it redrew the tree every round.
             bool settling = previous.built > 0 && round - previous.built <= 2;
-            if (request.roundsLeft >= 2 && !settling) {
+            if (request.roundsLeft >= 2 && !settling && !incremental) {
                 log << "rebuild in round " << round << " at the merge at " << where.str() << " " << sides << ": "
                     << reason.str() << "\n";
                 extras.records.push_back("rebuild " + where.str() + " " + reason.str());
@@ -707,6 +928,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
                 log << "rebuild refused in round " << round << " at the merge at " << where.str() << " " << sides << ": "
                     << reason.str() << ", " << request.roundsLeft << " rounds left";
                 if (settling) log << ", trunk rebuilt in round " << previous.built;
+                if (incremental) log << ", an incremental run keeps its trunk";
                 log << "\n";
             }
         }
@@ -725,6 +947,9 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     extras.records.insert(extras.records.begin(), "rule " + kept->rules.name());
     extras.records.insert(extras.records.begin() + 1, "built " + std::to_string(restart || round == 0 ? round : previous.built));
     extras.records.insert(extras.records.begin() + 2, placed.begin(), placed.end());
+    if (incremental)
+        extras.records.insert(extras.records.begin() + 2,
+                              "base " + std::to_string(base->written.round) + " " + base->solution.rule);
     for (auto& line : latestRecords(engine, trunk)) {
         extras.records.push_back(line);
         log << line << "\n";
@@ -773,6 +998,21 @@ RunResult run(const RunRequest& request, std::ostream& log) {
     writeSpef(spef, engine, trunk);
     result.solution = solution.str();
     result.spef = spef.str();
+
+    // What the incremental run kept, changed and moved against its base,
+    // ahead of the summary
+    if (incremental) {
+        WrittenSolution now = parseSolution(result.solution, "the solution");
+        std::string lines;
+        Latencies baseModel = latenciesByName(base->problem, base->attempt.model);
+        Latencies model = latenciesByName(problem, kept->model);
+        for (auto& line : deltaRecords(problem, base->problem, base->written, now, kept->transfer, baseModel, model)) {
+            lines += line + "\n";
+            if (line.compare(0, 6, "delta ") != 0) log << line << "\n";
+        }
+        size_t at = result.solution.rfind("\nsummary ");
+        result.solution.insert(at == std::string::npos ? result.solution.size() : at + 1, lines);
+    }
     return result;
 }
 
