@@ -233,10 +233,9 @@ for each partition view, and none of the whole top:
 checksum         covers
 ================ ==============================================================
 ``trunk``        die, rows and track grid, the master, origin and orientation
-                 of every block instance, the master of each clock mux and the
-                 origin of each mux that the trunk does not move, the clock
-                 ports, the reserved-track file, the buffer masters and the
-                 corner Liberty files
+                 of every block instance, the master of each clock mux, the
+                 clock ports, the reserved-track file, the buffer masters and
+                 the corner Liberty files
 ``view:MASTER``  the partition master's abstract and its timing model at each
                  corner
 ================ ==============================================================
@@ -247,9 +246,13 @@ pins. Placed top cells other than the trunk's own (link repeaters, tie cells)
 are not part of that checksum, since a rebuilt start database places them
 anew. They are checked against every kept site instead.
 
-A changed partition view releases that view's sinks. A kept buffer or mux
-whose site is taken by a placed cell or a placement blockage is released with
-the branch below it, and so is a kept net whose wire or via crosses a routing
+The change list places every clock mux at the origin and orientation it had
+in the run that wrote it, whether the engine placed it or it was kept with
+``-keep_mux``, so a mux that the rebuilt start database placed a site away is
+put back. A changed partition view releases that view's sinks. A kept buffer
+or mux whose site is taken by a placed cell or a placement blockage is
+released with the branch below it, a mux also with every net on its pins,
+and so is a kept net whose wire or via crosses a routing
 obstruction or a shape of a changed view. Every net and cell that then serves
 only released sinks is released too, and the via stack down to each released
 pin is left out. A released buffer is never handed to the legalizer, which

@@ -410,9 +410,8 @@ list was written:
 checksum          content
 ================= ==============================================================
 ``trunk``         die, rows and track grids, the master, origin and orientation
-                  of every block instance, the master of each clock mux and
-                  the origin of each mux the trunk leaves in place, the clock
-                  ports' shapes, the reserved-track file, the names and
+                  of every block instance, the master of each clock mux, the
+                  clock ports' shapes, the reserved-track file, the names and
                   abstracts of the masters that ``-buffers`` matches, and the
                   standard-cell Liberty files of each corner
 ``view:MASTER``   size, pin shapes and obstructions of a partition master, and
@@ -451,13 +450,29 @@ a line with its cause:
    cell dome_buf_13 site taken by placed cell dome_test_plant
    net dome_net_1 serves only released sinks
 
-The list then moves each clock mux that the engine placed, creates the trunk
-cells (``FIRM``, the odb name of DEF ``FIXED``, for the moved muxes as
+Every clock mux goes back to the site it had in the run that wrote the list,
+also when ``-keep_mux`` left it where the start database had it. The mux is
+checked like a trunk buffer, not by the ``trunk`` checksum, because a start
+database rebuilt by the stock flow may place it a site away, as the second
+arrangement's post-drop database did (``u_clkmux`` at 257.796 um instead of
+257.742 um). Only when its own site is taken by a placed cell is the mux
+released, and with it every net on its pins and the sinks below them:
+
+.. code-block:: text
+
+   cell u_mux site taken by placed cell dome_test_plant
+   net clk_mux on mux u_mux, site taken by placed cell dome_test_plant
+   sink u_a/ck below mux u_mux, site taken by placed cell dome_test_plant
+
+A released mux stays where the database has it.
+
+The list then puts each kept clock mux on its site, creates the trunk
+cells (``FIRM``, the odb name of DEF ``FIXED``, for the muxes as
 well), connects their supply pins, creates and connects the trunk nets,
 draws the wiring as special wires so that the router keeps it, and gives each
 trunk net the boolean property ``dome_trunk``. It ends with one line, for
 example ``dome-cts change list: 8 cells, 11 nets replayed``, counting the
-cells and nets it kept, and leaves ``dome_trunk_cells`` (the moved muxes
+cells and nets it kept, and leaves ``dome_trunk_cells`` (the kept muxes
 included) and ``dome_trunk_nets`` set to them for the commands that follow.
 ``flow/dome/replay.tcl`` is the test chip's replay step. It reads
 ``DOME_START``, sources ``DOME_CHANGES``, marks the trunk cells and nets

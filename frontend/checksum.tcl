@@ -34,7 +34,7 @@ proc dome_cts::change_inputs {options facts} {
     }
     return [dict create tracks [dict get $options tracks] reserved [dict keys [dict get $facts tracks]] \
         buffers [dict get $options buffers] liberty $liberty models $models ports [lsort -unique $ports] \
-        muxes [lsort [dict keys [dict get $facts network muxes]]] placed {}]
+        muxes [lsort [dict keys [dict get $facts network muxes]]]]
 }
 
 proc dome_cts::view_checksums {inputs} {
@@ -112,11 +112,9 @@ proc dome_replay::checksums {inputs} {
             dict set trunk "cell $name" missing
             continue
         }
+        # The list puts every mux back on its own site, so only the master
+        # counts here. A site taken by a placed cell releases the mux.
         dict set trunk "cell $name" [[$inst getMaster] getName]
-        # A mux that the trunk moves lands where the list puts it.
-        if {$name ni [dict get $inputs placed]} {
-            dict set trunk "place $name" "[$inst getLocation] [$inst getOrient]"
-        }
     }
     foreach name [dict get $inputs ports] {
         set bterm [$block findBTerm $name]
@@ -409,6 +407,17 @@ proc dome_replay::check {} {
         dict set released $key $cause
         foreach net [cell_nets $name] {
             release_sinks [sinks_below $net] "below cell $name, $cause"
+        }
+
+        # A mux off its site leaves every net on its pins without a landing
+        if {[dict get $cells $name kind] eq "mux"} {
+            dict for {net entry} $nets {
+                set pins [concat [list [dict get $entry driver]] [dict get $entry loads]]
+                if {[lsearch -glob $pins $name/*] >= 0 && ![dict exists $released "net $net"]} {
+                    dict set released "net $net" "on mux $name, $cause"
+                    release_sinks [sinks_below $net] "below mux $name, $cause"
+                }
+            }
         }
     }
     settle

@@ -424,12 +424,15 @@ proc dome_cts::undo_solution {} {
 proc dome_cts::write_changes {path solution views} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set placed [dict keys [dict get $solution place]]
     set inputs [dict get $views inputs]
-    dict set inputs placed $placed
     set items [dict get $views items]
-    foreach name $placed {
-        dict unset items trunk "place $name"
+
+    # Every clock mux where this run left it, placed by the engine or not
+    set muxes [dict create]
+    foreach name [dict get $inputs muxes] {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        dict set muxes $name [list $x $y [$inst getOrient] [$inst getMaster]]
     }
 
     # Trunk data for the checks: nets, cells with their sites, and shapes
@@ -452,11 +455,8 @@ proc dome_cts::write_changes {path solution views} {
         set y [dbu $y]
         dict set cells $name [dict create kind buffer box [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]]
     }
-    dict for {name spot} [dict get $solution place] {
-        lassign $spot x y
-        set master [[$block findInst $name] getMaster]
-        set x [dbu $x]
-        set y [dbu $y]
+    dict for {name spot} $muxes {
+        lassign $spot x y - master
         dict set cells $name [dict create kind mux box [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]]
     }
     set shapes [lsort -index 0 [trunk_shapes $solution]]
@@ -521,15 +521,16 @@ proc dome_cts::write_changes {path solution views} {
         puts $f "\}"
     }
 
-    if {[dict size [dict get $solution place]] > 0} {
-        puts $f "\n# Clock muxes placed by the engine, fixed like the trunk buffers"
+    if {[dict size $muxes] > 0} {
+        puts $f "\n# Clock muxes on the sites of this run, fixed like the trunk buffers"
     }
-    dict for {name spot} [dict get $solution place] {
+    dict for {name spot} $muxes {
         lassign $spot x y orient
         puts $f "if {\[dome_replay::kept cell $name\]} \{"
         puts $f "    set inst \[\$block findInst $name\]"
+        puts $f "    \$inst setPlacementStatus PLACED"
         puts $f "    \$inst setOrient $orient"
-        puts $f "    \$inst setLocation [dbu $x] [dbu $y]"
+        puts $f "    \$inst setLocation $x $y"
         puts $f "    \$inst setPlacementStatus FIRM"
         puts $f "\}"
     }
@@ -589,7 +590,7 @@ proc dome_cts::write_changes {path solution views} {
 
     puts $f "\n# Trunk, for the flow steps that follow"
     set buffers [lmap cell [dict get $solution cells] { lindex $cell 0 }]
-    puts $f "set dome_trunk_cells \[lmap name [list [concat $buffers $placed]] { expr {\[dome_replay::kept cell \$name\] ? \$name : \[continue\]} }\]"
+    puts $f "set dome_trunk_cells \[lmap name [list [concat $buffers [dict keys $muxes]]] { expr {\[dome_replay::kept cell \$name\] ? \$name : \[continue\]} }\]"
     puts $f "set dome_trunk_nets \[lmap name [list [dict keys $nets]] { expr {\[dome_replay::kept net \$name\] ? \$name : \[continue\]} }\]"
     puts $f "foreach name \$dome_trunk_nets { odb::dbBoolProperty_create \[\$block findNet \$name\] dome_trunk 1 }"
     puts $f "set dome_replay::count \[llength \[lmap name [list $buffers] { expr {\[dome_replay::kept cell \$name\] ? \$name : \[continue\]} }\]\]"

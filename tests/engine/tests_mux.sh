@@ -114,7 +114,10 @@ test_frontend_keep_mux() {
     awk '$1 == "free" && $3 == 64.800 && $2 < 115.560 && $4 > 115.020 { found = 1 } END { exit !found }' \
         "$dir/out/problem.txt" && note "the mux's sites are free in problem.txt"
     grep -q '^place ' "$dir"/out/solution.*.txt && note "a solution places the mux"
-    grep -Eq '^ *set inst \[\$block findInst u_mux\]$' "$dir/out/changes.tcl" && note "the change list moves u_mux"
+    # The list puts the kept mux back on its own site
+    sed -n '/^if {\[dome_replay::kept cell u_mux\]} {$/,/^}$/p' "$dir/out/changes.tcl" | grep -q '^ *\$inst setLocation 115020 64800$' ||
+        note "the change list does not put u_mux at 115020 64800"
+    grep -q "^set dome_trunk_cells .*u_mux" "$dir/out/changes.tcl" || note "the change list does not name u_mux a trunk cell"
     grep -Eq "^u_mux +115.020 64.800 R0 +not moved, kept in place" "$dir/out/report.txt" || note "the report does not say that u_mux was kept"
     [[ -z $why ]]
 }

@@ -164,17 +164,24 @@ TCL
     [[ $seen == "$expected" ]] || note "the database's wires per net '$seen', expected '$expected'"
 }
 
-add_test frontend replay_same_database
-test_replay_same_database() {
-    local dir=$scratch/frontend/replay_same cells nets
-    replay_edited "$dir" none || return 1
-    [[ $status -eq 0 ]] || note "the replay exited $status: $(grep -m 1 -i 'error' "$dir/log" | head -c 200)"
+# replayed_whole DIR SOLUTION: nothing released, and every cell and net of
+# the solution replayed
+replayed_whole() {
+    local dir=$1 solution=$2 cells nets
     [[ -f $dir/released.txt ]] || note "no released.txt"
     [[ -s $dir/released.txt ]] && note "released: $(head -n 3 "$dir/released.txt" | paste -sd';' -)"
-    cells=$(grep -c '^cell ' "$replay_solution")
-    nets=$(grep -c '^net ' "$replay_solution")
+    cells=$(grep -c '^cell ' "$solution")
+    nets=$(grep -c '^net ' "$solution")
     grep -qx "dome-cts change list: $cells cells, $nets nets replayed" "$dir/log" ||
         note "the replay says '$(grep 'dome-cts change list' "$dir/log" | tail -n 1)', expected $cells cells and $nets nets"
+}
+
+add_test frontend replay_same_database
+test_replay_same_database() {
+    local dir=$scratch/frontend/replay_same
+    replay_edited "$dir" none || return 1
+    [[ $status -eq 0 ]] || note "the replay exited $status: $(grep -m 1 -i 'error' "$dir/log" | head -c 200)"
+    replayed_whole "$dir" "$replay_solution"
     [[ -z $why ]]
 }
 
@@ -270,5 +277,72 @@ TCL
     for pin in "u_mux/A1 clk_b" "u_mux/B1 clk_a"; do
         grep -qx "query $pin" "$dir/query.log" || note "${pin% *} is not on ${pin#* }: $(grep "query ${pin% *}" "$dir/query.log")"
     done
+    [[ -z $why ]]
+}
+
+# Tool run on the top with a clock mux, the mux left where it stands, shared
+# by the mux replay tests
+replay_mux_base() {
+    if [[ -z ${replay_mux_done:-} ]]; then
+        replay_mux_done=failed
+        frontend_run soc_fe_mux tracks.txt "$scratch/frontend/replay_mux_base" -sdc "func=$frontend_cases/mux_func.sdc" \
+            -sdc "sync=$frontend_cases/mux_sync.sdc" -keep_mux -rounds 1 || return 1
+        [[ -s $scratch/frontend/replay_mux_base/out/changes.tcl ]] || { note "the mux base run exited $status without a change list"; return 1; }
+        replay_mux_done=ok
+    fi
+    [[ $replay_mux_done == ok ]] || { note "the mux base run failed"; return 1; }
+}
+
+# replay_mux DIR EDIT: the mux base's change list on its start database
+# edited by EDIT, with the mux's placement and the nets on its pins queried
+replay_mux() {
+    local dir=$1 edit=$2 base=$scratch/frontend/replay_mux_base
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    replay_mux_base || return 1
+    DOME_EDIT_IN=$base/start.odb DOME_EDIT_OUT=$dir/start.odb DOME_EDIT=$edit timeout 300 \
+        openroad -no_init -no_splash -exit "$here/edit_start.tcl" >"$dir/edit.log" 2>&1
+    [[ -s $dir/start.odb ]] || { note "edit '$edit' failed: $(tail -n 1 "$dir/edit.log" | head -c 200)"; return 1; }
+    DOME_START=$dir/start.odb DOME_CHANGES=$base/out/changes.tcl DOME_OUT=$dir/trunk.odb timeout 300 \
+        openroad -no_init -no_splash -exit "$root/flow/dome/replay.tcl" >"$dir/log" 2>&1
+    status=$?
+    [[ $status -eq 0 ]] || { note "the replay exited $status: $(grep -m 1 'dome-cts' "$dir/log" | head -c 200)"; return 1; }
+    cat >"$dir/query.tcl" <<TCL
+read_db $dir/trunk.odb
+set inst [[ord::get_db_block] findInst u_mux]
+puts "query place [\$inst getLocation] [\$inst getOrient] [\$inst getPlacementStatus]"
+TCL
+    openroad -no_init -no_splash -exit "$dir/query.tcl" >"$dir/query.log" 2>&1
+}
+
+# The rebuilt start database has the mux one site east: the list puts it
+# back on its own site and replays the whole trunk
+add_test frontend replay_mux_moved
+test_replay_mux_moved() {
+    local dir=$scratch/frontend/replay_mux_moved
+    replay_mux "$dir" "move u_mux 54" || return 1
+    grep -qx 'query place 115020 64800 R0 FIRM' "$dir/query.log" ||
+        note "u_mux is at '$(sed -n 's/^query place //p' "$dir/query.log")', expected 115020 64800 R0 FIRM"
+    replayed_whole "$dir" "$scratch/frontend/replay_mux_base/out/solution.0.txt"
+    [[ -z $why ]]
+}
+
+# A placed cell on the mux's site releases the mux with every net on its
+# pins, and the mux stays where the database has it
+add_test frontend replay_mux_site_taken
+test_replay_mux_site_taken() {
+    local dir=$scratch/frontend/replay_mux_taken solution expected seen
+    replay_mux "$dir" "plant 115020 64800" || return 1
+    grep -qx 'cell u_mux site taken by placed cell dome_test_plant' "$dir/released.txt" 2>/dev/null ||
+        note "released.txt does not give u_mux's site as taken: $(grep '^cell u_mux' "$dir/released.txt")"
+    solution=$scratch/frontend/replay_mux_base/out/solution.0.txt
+    expected=$(awk '($1 == "net" && $3 ~ /^u_mux\//) || ($1 == "load" && $3 ~ /^u_mux\//) { print $2 }' "$solution" | sort -u | paste -sd' ' -)
+    [[ -n $expected ]] || note "no net of the base trunk is on a pin of u_mux"
+    seen=$(awk '$1 == "net" && / on mux u_mux, site taken by placed cell dome_test_plant$/ { print $2 }' "$dir/released.txt" | sort -u | paste -sd' ' -)
+    [[ $seen == "$expected" ]] || note "nets released on u_mux '$seen', expected '$expected'"
+    grep -q '^sink .* below mux u_mux, site taken by placed cell dome_test_plant$' "$dir/released.txt" ||
+        note "no sink is released below u_mux"
+    grep -qx 'query place 115020 64800 R0 PLACED' "$dir/query.log" ||
+        note "u_mux is at '$(sed -n 's/^query place //p' "$dir/query.log")', expected 115020 64800 R0 PLACED"
     [[ -z $why ]]
 }
