@@ -412,6 +412,24 @@ test                                     what it shows                          
                                          changed ``blk_stub`` view, everything is
                                          released and the mux inputs stay on ``clk_a``
                                          and ``clk_b``
+``replay_mux_moved``                     the ``-keep_mux`` list on a start database with   R31          passing
+                                         ``u_mux`` one site east replays everything and
+                                         puts the mux back on its own site, ``FIRM``
+``replay_mux_site_taken``                a tie cell on the mux's site releases the mux,    R14, R31     passing
+                                         every net on its pins and the sinks below, and
+                                         the mux stays where the database has it
+``frontend_incremental_plumbing``        ``-incremental`` on an unchanged database with    R7, R20      passing
+                                         the stand-in engine: the base problem, kept
+                                         solution and ``released.txt`` reach the engine
+                                         in every round, the mux goes to the base
+                                         trunk's site, the change list holds the base's
+                                         cells and every kept sink's latency is the
+                                         base report's
+``frontend_incremental_released``        a changed ``blk_stub`` view: ``released.txt``     R27          passing
+                                         releases both sinks and the report lists them
+``frontend_incremental_refused``         a moved partition, a database that holds the      R27          passing
+                                         trunk and a base folder without its files stop
+                                         the run before anything is written
 ======================================== ================================================ ============ ===========
 
 The replay tests edit a copy of the start database with ``odb`` commands
@@ -423,7 +441,12 @@ u_a's branch on the unchanged database, because the engine's stack at
 instances, the buffer list or the track file from the trunk checksum lets the
 replay run, and skipping the view, site or obstruction check releases nothing
 or names another cause. ``replay_kept_mux_released`` failed with ODB-0440
-while a load pin was kept without its net.
+while a load pin was kept without its net. With the mux's origin back in the
+``trunk`` checksum, ``replay_mux_moved`` stopped on ``place u_mux``, and
+without the release of the nets on a released mux's pins
+``replay_mux_site_taken`` found none released. With ``--released`` left out
+of the engine's command line, both incremental tests that read the calls
+failed.
 
 Self tests
 ==========

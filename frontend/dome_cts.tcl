@@ -28,11 +28,13 @@ namespace eval dome_cts {
                      in place of running the engine, for one round
   -keep_mux          leave every clock mux where it is (by default the
                      engine places it)
+  -incremental DIR   keep the trunk of the run whose output folder is DIR and
+                     rebuild only what the changed views release
   -problem-only      stop after writing the problem file
   -version           print the version and stop}
 }
 
-foreach part {database checksum solution timing} {
+foreach part {database checksum solution timing incremental} {
     source [file join $dome_cts::home $part.tcl]
 }
 
@@ -41,7 +43,7 @@ proc dome_cts::parse_options {arguments} {
     variable home
     set options [dict create db "" sdc {} corners {} rc "" tracks "" out "" \
         engine [file join [file dirname $home] build engine dome-engine] buffers BUFx*_ASAP7_75t_R \
-        slew 60 cap "" spread 4 rounds 8 jobs 4 problem_only 0 keep_mux 0 solution "" context "" \
+        slew 60 cap "" spread 4 rounds 8 jobs 4 problem_only 0 keep_mux 0 solution "" context "" incremental "" \
         rules [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules" : ""}]]
     while {$arguments ne ""} {
         set arguments [lassign $arguments key]
@@ -66,7 +68,7 @@ proc dome_cts::parse_options {arguments} {
         }
         set arguments [lassign $arguments value]
         switch -- $key {
-            -db - -rc - -tracks - -out - -engine - -buffers - -slew - -cap - -spread - -rounds - -jobs - -solution - -rules - -context {
+            -db - -rc - -tracks - -out - -engine - -buffers - -slew - -cap - -spread - -rounds - -jobs - -solution - -rules - -context - -incremental {
                 dict set options [string range $key 1 end] $value
             }
             -sdc - -corner {
@@ -126,6 +128,9 @@ proc dome_cts::parse_options {arguments} {
             dict set options $key [file normalize [dict get $options $key]]
         }
     }
+    if {[dict get $options incremental] ne ""} {
+        dict set options incremental [base_folder [dict get $options incremental]]
+    }
     return $options
 }
 
@@ -179,6 +184,25 @@ proc dome_cts::run {args} {
         set input_db $scratch/input.odb
         write_db $input_db
     }
+
+    # Base trunk of an incremental run, replayed on a scratch copy. Its kept
+    # muxes go back to their sites before the clocks are traced.
+    set base [dict get $options incremental]
+    set released {}
+    set moved {}
+    if {$base ne ""} {
+        if {[catch {replay_base $base $input_db $scratch} replay]} {
+            file delete -force $scratch
+            return -code error -errorcode DOME_CTS $replay
+        }
+        set released [dict get $replay released]
+        set moved [move_base_muxes [dict get $replay muxes]]
+        if {$moved ne ""} {
+            set input_db $scratch/moved.odb
+            write_db $input_db
+        }
+        puts "dome-cts: base trunk of [dict get $base dir] replays, [llength $released] records released, [llength $moved] clock muxes moved to its sites"
+    }
     # Candidate sinks: block pins on a net from a port, directly or through one cell.
     set candidates {}
     foreach inst [$block getInsts] {
@@ -221,6 +245,13 @@ proc dome_cts::run {args} {
     file mkdir $out $out/work
     set problem $out/problem.txt
     write_problem $problem $facts
+    if {$base ne ""} {
+        set f [open $out/released.txt w]
+        foreach record $released {
+            puts $f $record
+        }
+        close $f
+    }
     set engine [dict get $options engine]
     if {[dict get $options solution] ne ""} {
         file copy -force [dict get $options solution] $out/solution.0.txt
@@ -257,6 +288,10 @@ proc dome_cts::run {args} {
         set spef $out/trunk.$round.spef
         set command [list $engine solve --problem $problem --out $solution_path --spef $spef \
             --rounds-left [expr {$limit - $round - 1}] --log $out/work/engine.$round.log]
+        if {$base ne ""} {
+            lappend command --base-problem [dict get $base problem] --base [dict get $base solution] \
+                --released $out/released.txt
+        }
         if {$round > 0} {
             lappend command --correction $out/correction.$round.txt --previous $out/solution.[expr {$round - 1}].txt
         }
@@ -270,6 +305,10 @@ proc dome_cts::run {args} {
             puts "dome-cts: round $round: the engine predicts missed targets, see the miss records of $solution_path"
         }
         set solution [read_solution $solution_path]
+        if {$base ne "" && ([dict get $solution base] eq "" || [dict get $solution incremental] eq "")} {
+            undo_solution
+            fail "the engine's solution of round $round has no base or incremental record, so it did not keep the base trunk: $solution_path"
+        }
         if {$round == 0 && [dict get $solution other] ne ""} {
             puts "dome-cts: engine records passed back unread: [join [dict get $solution other] {, }]"
         }
@@ -332,6 +371,9 @@ proc dome_cts::run {args} {
     write_trunk_table $out/report.txt $solution
     write_mux_table $out/report.txt $solution $facts
     write_round_table $out/report.txt $history
+    if {$base ne ""} {
+        write_incremental $out/report.txt $base $solution $measured $released $moved
+    }
     file delete -force $out/work
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     puts [format "dome-cts: %s, round %d kept, worst spread %.2f ps, %d pin rows missing, %d trunk inputs over the slew limit, %.1f s" \

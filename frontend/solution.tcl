@@ -12,7 +12,8 @@ proc dome_cts::read_solution {path} {
     set lines [split [read $f] "\n"]
     close $f
     set solution [dict create round "" cells {} nets {} loads {} wires {} vias {} predict {} predict_fall {} \
-        target {} offset {} summary {} trunk {} miss {} rule {} rebuild {} retune {} place {} latest {} other {}]
+        target {} offset {} summary {} trunk {} miss {} rule {} rebuild {} retune {} place {} latest {} \
+        base {} delta {} shift {} incremental {} other {}]
     set number 0
     set header 0
     foreach line $lines {
@@ -87,6 +88,33 @@ proc dome_cts::read_solution {path} {
                     fail "$where: a latest record has clock, load, corner and latency"
                 }
                 dict lappend solution latest $fields
+            }
+            base {
+                if {[llength $fields] < 2 || ![string is integer -strict [lindex $fields 0]]} {
+                    fail "$where: a base record has the base round and its rule"
+                }
+                dict set solution base $fields
+            }
+            delta {
+                lassign $fields object action
+                if {[llength $fields] < 4 || $object ni {sink cell net}
+                    || $action ni {kept added changed released removed}} {
+                    fail "$where: a delta record has sink, cell or net, an action, the name, the base name and a cause"
+                }
+                dict lappend solution delta $fields
+            }
+            shift {
+                if {[llength $fields] < 4 || ![string is double -strict [lindex $fields 3]]} {
+                    fail "$where: a shift record has clock, mode, corner, delay and cause"
+                }
+                dict lappend solution shift $fields
+            }
+            incremental {
+                if {[llength $fields] != 9 || [lmap index {0 3 6} { lindex $fields $index }] ne {cells wire sinks}
+                    || [lsearch -not -inline [lmap index {1 2 4 5 7 8} { string is double -strict [lindex $fields $index] }] 1] ne ""} {
+                    fail "$where: an incremental record is 'cells KEPT BASE wire KEPT BASE sinks UNTOUCHED SINKS'"
+                }
+                dict set solution incremental [lmap index {1 2 4 5 7 8} { lindex $fields $index }]
             }
             miss {
                 if {[llength $fields] < 5 || ![string is double -strict [lindex $fields 3]]} {
