@@ -251,6 +251,9 @@ option                 meaning
                        the engine's ``check``, if the engine exists)
 ``-keep_mux``          leave every clock mux where it stands; by default the
                        engine places each mux that is not ``FIXED``
+``-incremental DIR``   keep the trunk of the run whose output folder is DIR
+                       and rebuild only what the new database releases
+                       (`Incremental runs`_)
 ``-help``              print the usage
 ``-version``           print the version (``dome-cts 1.0``) and stop
 ====================== =========================================================
@@ -297,6 +300,8 @@ file                             content
 ``report.txt``                   the latency report of the final timer pass
 ``runtime.txt``                  the run's wall time, rounds, stop reason
                                  and kept round
+``released.txt``                 in an incremental run, the records that the
+                                 replay of the base trunk released
 ================================ ============================================
 
 The scratch folder ``work/`` inside the output folder holds the engine logs,
@@ -487,6 +492,76 @@ do-not-touch, and writes ``DOME_OUT`` and the released records in
 ``make dome ARR=<arr>`` runs the tool, this replay and the rest of the dome
 path (repair, routing with the trunk held, splice and extraction), see the
 chip flow document.
+
+Incremental runs
+----------------
+
+After a partition is hardened again, its new views change the insertion delay
+and often the clock pin of every copy, while the rest of the chip stands. The
+start database is rebuilt by the stock flow from the new views, and the tool
+is run on it with ``-incremental`` and the output folder of the run that drew
+the old trunk:
+
+.. code-block:: sh
+
+   bin/dome-cts -db build/reduced_drop/start/start.odb ... -keep_mux \
+       -incremental build/reduced/dome/tool -out build/reduced_drop/dome/tool
+
+The folder must hold that run's ``problem.txt``, ``runtime.txt``,
+``changes.tcl``, ``report.txt`` and the solution of the round that
+``runtime.txt`` names as kept. Before the clocks are traced, the front end
+replays the old change list on the database in a scratch ``openroad``. A
+replay error, such as a changed trunk input or a database that already holds
+the trunk, stops the run with the list's message before anything is written:
+
+.. code-block:: text
+
+   dome-cts: the base trunk does not replay: dome-cts change list: a trunk input changed since it was built: inst u_b was 'blk_stub 70000 20000 MY', now 'blk_stub 70540 20000 MY'; nothing was replayed
+
+Otherwise the replay's records (`Change list and replay`_) go to
+``released.txt`` in the output folder, empty when nothing was released. Every
+clock mux that the replay kept is moved to the old trunk's site in the
+database before the problem is written, so ``-keep_mux`` keeps it there. The
+engine then gets the old problem, the old kept solution and the released
+records in every round:
+
+.. code-block:: sh
+
+   dome-engine solve --problem OUT/problem.txt --out OUT/solution.0.txt ... \
+       --base-problem DIR/problem.txt --base DIR/solution.1.txt --released OUT/released.txt
+
+A round whose solution has no ``base`` or ``incremental`` record stops the
+run, because the engine did not keep the old trunk. The loop runs as in a
+normal run otherwise.
+
+The report ends with an incremental section:
+
+* the old trunk's round and rule, each mux moved to its site, and the counts
+  of released sinks, nets and cells,
+* every buffer, net and sink that the engine added, changed, released or
+  removed, from the solution's ``delta`` records, with its name in the old
+  trunk and the cause, followed by the counts of the kept ones,
+* the kept buffers, kept wire and untouched sinks against the old trunk's,
+  from the ``incremental`` record,
+* the delay added at the roots of unchanged subtrees, from the ``shift``
+  records, when targets moved,
+* the latency of every kept sink in each mode and corner against the old
+  report, with the shift and its range per mode and corner.
+
+On an unchanged database the front end's test, with a stand-in engine that
+hands back the old trunk, gave:
+
+.. code-block:: text
+
+   Incremental run on the trunk of round 0 of .../incremental_base/out
+   base trunk: round 0, rule delay lowratio 2 20
+   clock mux u_mux moved from 115.020 64.800 to the base trunk's site 59.940 1.080 R0
+   released by the replay: 0 sinks, 0 nets, 0 cells (released.txt)
+
+   Kept of the base: 6 of 6 buffers, 225.7 of 225.7 um of wire, 2 of 2 sinks untouched
+
+   pin                          mode   corner      base       now    shift
+   u_a/ck                       func   slow       264.3     264.3     -0.0
 
 Errors and exit status
 ----------------------
