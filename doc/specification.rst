@@ -40,7 +40,7 @@ reserved tracks     the reserved-track file of the user guide
 =================== ===========================================================
 output              content
 =================== ===========================================================
-``changes.tcl``     change list of the placed clock mux, trunk buffers, nets,
+``changes.tcl``     change list of the clock mux's site, trunk buffers, nets,
                     wires and vias in plain
                     ``odb`` and OpenROAD commands. It opens with a checksum
                     of the trunk's own inputs, which must match for a replay,
@@ -48,6 +48,8 @@ output              content
 ``report.txt``      one row per sink, mode and corner (below)
 ``trunk.spef``      OpenRCX extraction of the drawn trunk, as the last timer pass
                     read it
+``released.txt``    in an incremental run, the sinks, nets and cells of the old
+                    trunk that its replay released, each with its cause
 =================== ===========================================================
 
 The command line, the problem, solution and correction files and the
@@ -201,7 +203,8 @@ on each of the following:
 * a file of another format version, a short or unknown record, or other units,
 * a change list replayed on a database whose trunk inputs give another
   checksum, with the first changed item named, or that already holds the
-  trunk's buffers.
+  trunk's buffers, and in the same way an incremental run whose old change
+  list does not replay on its database.
 
 A changed partition view is not an error. It releases the view's sinks
 (`Incremental mode`_).
@@ -222,7 +225,9 @@ the targets move and delay is added once at the root of each unchanged
 subtree, which keeps their relative balance. The rebuilt branches are built
 under the rule set of the kept trunk's ``rule`` record, and no other candidate
 is built, because a new choice would redraw most of the trunk for a small move
-of one pin.
+of one pin. The report lists every buffer, net and sink that was added,
+changed, released or removed, counts the kept ones, and gives each kept
+sink's latency against the old report in every mode and corner.
 
 The new start database is built by the stock flow alone, so its top cells are
 placed without regard to the old trunk. The old change list is replayed on it
