@@ -51,6 +51,43 @@ dome             ``build/<arr>/dome/``                     ``changes.tcl``, ``re
 measure          ``build/<arr>/<path>/measure/``           ``figures.json``, report excerpts
 ================ ========================================= =====================================
 
+Netlist drop
+============
+
+A netlist drop hardens a second version of the router master and runs the
+chip again around it. The post-drop chip is an arrangement of its own, named
+by ``DROP_ARR`` in the arrangement's file (``second_drop`` for ``second``,
+``reduced_drop`` for ``reduced``). It has the same mesh, instance names and
+scratchpad master, and its router keeps the first version's footprint and
+data pins through a pin budget, so no placement moves. ``make drop
+ARR=<arr>`` needs the arrangement's finished dome path and runs these stages
+for ``DROP_ARR``, each in its own folder under ``build/<DROP_ARR>/``:
+
+================== ==============================================================
+stage              what it does
+================== ==============================================================
+views              hardens both masters with the post-drop settings and writes
+                   their views
+start, metal       builds the start database by the stock flow alone and the
+                   partitions' routed metal
+baseline, rerun    the stock-tree baseline and its unedited rerun, measured
+dome               the dome path with ``DOME_BASE=build/<arr>/dome/tool``, so
+                   the tool runs with ``-incremental`` and keeps the old trunk
+measure, compare   the dome path measured and compared with the baseline, the
+                   rerun giving the noise line
+================== ==============================================================
+
+The start database, the baseline and its figures do not depend on the old
+trunk or on the engine, so they are frozen and recorded before the tool runs.
+Every stage keeps its database while its inputs are unchanged, and the dome
+stage's key includes the whole content of ``DOME_BASE``, so a new dome path of
+the arrangement runs the drop's dome path again. ``DOME_ENGINE`` names another
+engine for the dome path (``build/engine/dome-engine`` by default).
+
+``make drop-pins ARR=<DROP_ARR>`` checks the new router's abstract against the
+old one (footprint and every data pin the same, the clock pin moved by
+``PART_DROP_MOVE`` um at least).
+
 Shared scripts
 ==============
 

@@ -30,10 +30,12 @@ RTL_MESH_reduced := 2 1 1
 RTL_MESH_first   := 3 2 3
 RTL_MESH_second  := 4 2 4
 RTL_MESH_second_drop := 4 2 4
+RTL_MESH_reduced_drop := $(RTL_MESH_reduced)
 RTL_SIZE_reduced := reduced
 RTL_SIZE_first   := full
 RTL_SIZE_second  := full
 RTL_SIZE_second_drop := drop
+RTL_SIZE_reduced_drop := reduced
 
 rtl_size = $(RTL_SIZE_$(1))
 rtl_top_params = $(RTL_TOP_PARAMS_$(call rtl_size,$(1)))
@@ -49,6 +51,7 @@ RTL_MIRRORS_reduced := MIRROR_Y_0_1 1
 RTL_MIRRORS_first   := MIRROR_Y_0_2 1 MIRROR_Y_1_2 1
 RTL_MIRRORS_second  := MIRROR_Y_0_2 1 MIRROR_Y_1_2 1 MIRROR_Y_2_2 1
 RTL_MIRRORS_second_drop := $(RTL_MIRRORS_second)
+RTL_MIRRORS_reduced_drop := $(RTL_MIRRORS_reduced)
 
 # Chip top of one arrangement, for the flow
 rtl-top: $(RTL_BUILD)/$(ARR)/noc_chip.v

@@ -21,3 +21,6 @@ PART_spm_tile_CORE         = 1.08 1.08 34.92 34.92
 PART_spm_tile_DENSITY      = 0.55
 PART_spm_tile_CLOCK_PINS   = clk_net 3.0 31.0 clk_core 10.0 31.0
 PART_spm_tile_PIN_SIDES    = north {rx_* tx_*}
+
+# Arrangement after the netlist drop (make drop)
+DROP_ARR = reduced_drop

@@ -37,7 +37,7 @@ proc write_text {path text} {
 
 # Partition clock pins per mode and clock
 proc tile_counts {arrangement} {
-    set counts {first {6 3} reduced {2 1} second {8 4} second_drop {8 4}}
+    set counts {first {6 3} reduced {2 1} reduced_drop {2 1} second {8 4} second_drop {8 4}}
     if {![dict exists $counts $arrangement]} {
         fail "no tile counts for arrangement $arrangement"
     }
