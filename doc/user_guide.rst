@@ -543,8 +543,8 @@ The report ends with an incremental section:
   trunk and the cause, followed by the counts of the kept ones,
 * the kept buffers, kept wire and untouched sinks against the old trunk's,
   from the ``incremental`` record,
-* the delay added at the roots of unchanged subtrees, from the ``shift``
-  records, when targets moved,
+* where the targets moved, the engine's shift of the kept sinks by clock,
+  mode and corner, from the ``shift`` records,
 * the latency of every kept sink in each mode and corner against the old
   report, with the shift and its range per mode and corner.
 

@@ -175,7 +175,7 @@ proc dome_cts::write_incremental {path base solution measured released moved} {
         $cells_kept $base_cells $wire_kept $base_wire $untouched $sinks]
 
     if {[dict get $solution shift] ne ""} {
-        puts $f "\nDelay added at the roots of unchanged subtrees (ps)\n"
+        puts $f "\nMoved targets, the engine's shift of the kept sinks (ps)\n"
         puts $f [format "%-10s %-6s %-6s %8s  %s" clock mode corner shift cause]
         foreach record [dict get $solution shift] {
             lassign $record clock mode corner shift
