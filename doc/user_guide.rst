@@ -799,6 +799,57 @@ printed ``graph 176 track pieces, 6498 nodes`` on stderr and exited 0, and
 removed from the problem, ``solve`` exited 3 with ``dome-engine: error: no
 legal solution: net clk_core: no buffer site near mux output u_clkmux/Y``.
 
+Netlist drop of the reduced chip
+--------------------------------
+
+The reduced chip has a netlist drop of its own, the arrangement
+``reduced_drop``. Its router is hardened again with the reorder buffers
+moved west, the clock tree of the second router version and the clock pin
+16.3 um further north, while its footprint and data pins stay where the
+reduced top budgets them. From a clean checkout, the reduced chip is built
+first and then the drop:
+
+.. code-block:: sh
+
+   make engine
+   make chip ARR=reduced PART_router_tile_CORES=3 PART_spm_tile_CORES=1 ROUTE_THREADS=4
+   make drop ARR=reduced PART_router_tile_CORES=3 PART_spm_tile_CORES=1 ROUTE_THREADS=4
+
+``make chip`` ends with the comparison, which exits non-zero on the reduced
+chip's missed capacitance bar, after every stage is written. ``make drop``
+needs only the reduced dome path (``build/reduced/dome/ready``). It hardens
+both masters of ``reduced_drop``, builds and measures its start database,
+baseline and baseline rerun, and then runs the dome path with the tool given
+``-incremental build/reduced/dome/tool``. The drop's views took 20 minutes
+here with the router on two cores, and the rest of the drop 14 minutes with
+four routing threads. The tool's log starts with the replay of the old
+trunk:
+
+.. code-block:: text
+
+   dome-cts: base trunk of .../reduced/dome/tool replays, 8 records released, 1 clock muxes moved to its sites
+
+``build/reduced_drop/dome/tool/released.txt`` releases both router pins and
+the buffers and nets that served only them. The clock mux, which the stock
+placement of the new start database put two sites west and one row up, goes
+back to the old trunk's site. The report's incremental section gave:
+
+.. code-block:: text
+
+   kept: 4 cells, 5 nets, 2 sinks
+   Kept of the base: 4 of 13 buffers, 130.7 of 443.7 um of wire, 1 of 4 sinks untouched
+
+   pin                          mode   corner      base       now    shift
+   u_spm_0/clk_net              func   slow       348.1     307.9    -40.2
+   u_spm_0/clk_core             func   slow       261.6     261.6      0.0
+
+The new routers are about 35 ps faster at the slow corner, so the targets
+moved down and the kept scratchpad pins followed. ``build/reduced_drop/compare.md``
+has the bars against the new baseline, with the rerun as the noise line.
+The routed skew was 6.00 ps at worst and the trunk capacitance 59.3 fF
+against a limit of 34.3 fF. The run record on the reduced drop has the
+figures and stage times.
+
 File formats
 ============
 
