@@ -61,7 +61,9 @@ and the same with `ARR=second` for the second arrangement. `make
 baseline-screen ARR=<arr> SCREEN=<name> BASE_CTS_ARGS=...` tries one
 stock-tree setting through tree and repair in under a minute
 (`runs/baseline_second.md`). `make views ARR=second_drop` hardens the second
-router version for the netlist drop (`runs/router_v2.md`).
+router version for the netlist drop (`runs/router_v2.md`), and `make drop
+ARR=reduced` (or `second`) runs the whole drop on an arrangement whose dome
+path has run (`doc/flow.rst`, `runs/drop_reduced.md`).
 
 Stages are redone only when the content of their inputs changes
 (`flow/common/stage`). `build/` may be a link to a cache folder. Stage times of
@@ -229,27 +231,31 @@ Missed bars and failing checks:
 
 Parts not built:
 
-7. The incremental mode (retuning the kept trunk for changed views, isolating
-   buffers, moving targets), the drop flow and release 2.0. The post-drop
-   start database is built and recorded (`make start ARR=second_drop`,
-   `runs/start_second_drop.md`); its partitions keep their places, but the
-   stock placement moved the clock mux by one site, which the replay's
-   trunk-inputs checksum would refuse. Its stock-tree baseline (skew 169.2 /
-   62.2 ps, trunk 313.7 fF, so a bar of 282.3 fF) and unedited rerun are
-   recorded there too. Review items R5 (incremental part), R7, R30 and
-   the drop runs of R14, R20, R27 and R31 have no run. The change list keeps
-   one checksum for the trunk's own inputs, whose change stops the replay,
-   and one per partition view, whose change releases that view's branches;
-   the replay also releases a branch whose kept site is taken or whose wire
-   crosses a new obstruction. Both are tested on the front end's small tops
-   only (`tests/engine/tests_replay.sh`).
+7. The engine's incremental mode (retuning the kept trunk for changed views,
+   isolating buffers, moving targets) is not in this tree, and neither is
+   release 2.0. The front end's `-incremental` and the drop flow (`make drop
+   ARR=<arr>`) are built: the old change list is replayed on the new start
+   database, every clock mux goes back to its old site, and the engine gets
+   the old problem, solution and released records in every round. The
+   reduced drop ran end to end with an engine built with that mode
+   (`runs/drop_reduced.md`): 4 of 13 buffers kept, routed skew 6.00 ps, and
+   the capacitance bar missed as on the reduced chip (59.3 against
+   34.3 fF). `make drop ARR=second` has not run. The post-drop start
+   database and baseline of the second arrangement are recorded
+   (`runs/start_second_drop.md`, skew 169.2 / 62.2 ps, trunk 313.7 fF, so a
+   bar of 282.3 fF), and its change list, written again by the present front
+   end, replays there with the eight router pins released. Review items R5
+   (incremental part), R7 and R30 and the second arrangement's drop runs of
+   R14, R20, R27 and R31 have no run.
 8. The second router version (`second_drop`, `runs/router_v2.md`) moves its
    clock pin 32.4 um and changes its insertion by -16.9 ps at slow with
    footprint and data pins unchanged, but it is not timing-clean inside: setup
    misses by 28.6 ps at slow and hold by 0.3 ps at fast, and its own clock
    spread is 49.5 ps (21.5 ps on the first version). Its buffer depth went
    from 3 to 2 flits, because a 4-flit router overruns the scratchpad's 2-bit
-   credit counter.
+   credit counter. For the same reason the reduced second version keeps its
+   one-flit buffers (the reduced scratchpad's counter has one bit), so the
+   reduced drop changes the floorplan and clock tree but no RTL.
 
 Weaknesses and unchecked items:
 
