@@ -223,8 +223,9 @@ Second round
        blocked segment is released and rebuilt.
      - replay tests with a cell planted on a kept buffer site and a routing
        obstruction on a kept wire (``replay_planted_cell``,
-       ``replay_obstructed_wire``); a moved SRAM keep-out and the
-       second-arrangement run open
+       ``replay_obstructed_wire``); the reduced drop, whose router moved
+       its SRAM keep-outs and whose kept wires crossed none
+       (``runs/drop_reduced.md``); the second-arrangement run open
    * - R15
      - high
      - The extracted top holds only abstracts, with one bloated M6
@@ -328,8 +329,10 @@ findings continue the numbering.
        blocked. Checksums are kept per partition view and for the trunk's own
        inputs. Replay checks each kept site and wire, releases only blocked
        branches and reports them (specification, Incremental mode).
-     - replay test with a cell planted on a kept site
-       (``replay_planted_cell``); the netlist-drop run open
+     - replay tests with a cell planted on a kept site
+       (``replay_planted_cell``, ``replay_mux_site_taken``); the reduced
+       drop run (``runs/drop_reduced.md``); the second arrangement's drop
+       run open
 
 Review of the candidate trunks
 ==============================
@@ -456,7 +459,8 @@ numbering.
      - replay tests with a moved partition (``replay_trunk_inputs``, stops)
        and with a changed partition view (``replay_changed_view``, releases
        only its branches); the second router version keeps the first's
-       footprint and data pins (``runs/router_v2.md``)
+       footprint and data pins (``runs/router_v2.md``), and so does the
+       reduced one (``make drop-pins ARR=reduced_drop``)
    * - R28
      - medium
      - Retuning rounds still ran capacitance recovery with topology
@@ -513,6 +517,8 @@ numbering.
        flow alone from the new views, as the arrangement ``second_drop``, and
        frozen before the tool runs. The replay releases any kept site or wire
        that is taken.
-     - not built yet: the drop flow's frozen start and baseline records;
-       replay test with a cell planted on a kept site
-       (``replay_planted_cell``)
+     - ``make drop``, which freezes the post-drop start database, baseline
+       and rerun before the tool runs; the reduced drop's records
+       (``runs/drop_reduced.md``); replay tests with a cell planted on a kept
+       site and with the mux placed a site away (``replay_planted_cell``,
+       ``replay_mux_moved``); the second arrangement's drop run open
