@@ -770,7 +770,11 @@ Open items
   misses.
 * The engine's RC is compared with OpenRCX per trunk net in the dome path's
   ``rc`` step (``flow/dome/trunk_rc.tcl``), which reports but does not fail.
-  The incremental mode (R5, R7) has no test, because it is not built.
+* The front end's incremental tests use a stand-in engine that hands the
+  old trunk back with every object kept, so they judge the plumbing and the
+  report, not the engine's incremental mode (R5, R7). The reduced drop
+  (``make drop ARR=reduced``) runs outside CI, because hardening the second
+  router version alone takes longer than CI can spare.
 * The loop tests judge the engine against a stand-in timer and the placed
   mux against its own figures, not the timer's. How far the mux moves the
   trunk on a timed run is left to the run records.
