@@ -37,8 +37,9 @@ The test command (what CI runs) is
 make test
 ```
 
-It runs lint, the smoke test, the engine's unit, specification and black-box
-tests, the front-end, extraction, RC and measurement self-checks, the reduced
+It runs lint, the smoke test, the engine's unit, specification, black-box and
+incremental-mode tests, the front-end, extraction, RC and measurement
+self-checks, the reduced
 arrangement end to end (partition hardening, start database, constraint
 check, baseline, dome path, extraction with partition metal, measurement with
 flat timing, comparison) and the planted faults. `tests/ci` starts each step
