@@ -55,7 +55,7 @@ close $f
         set f [open $log]
         set lines [split [read $f] "\n"]
         close $f
-        set found [lsearch -inline -regexp $lines {dome-cts change list: }]
+        set found [lsearch -inline -regexp $lines {dome-cts change list: .*nothing was replayed}]
         if {$found ne ""} {
             regsub {^.*(dome-cts change list: )} $found {\1} found
             fail "the base trunk does not replay: $found"

@@ -3,37 +3,37 @@
 # stand-in engine, which hands the base trunk back with the records of an
 # incremental solution, so only the front end's part is judged here.
 
-incremental_base=$scratch/frontend/incremental_base
+base_run=$scratch/frontend/incremental_base
 
-incremental_base() {
-    if [[ -z ${incremental_base_done:-} ]]; then
-        incremental_base_done=failed
-        frontend_run soc_fe_mux tracks.txt "$incremental_base" -sdc "func=$frontend_cases/mux_func.sdc" \
+base_run_ready() {
+    if [[ -z ${base_run_done:-} ]]; then
+        base_run_done=failed
+        frontend_run soc_fe_mux tracks.txt "$base_run" -sdc "func=$frontend_cases/mux_func.sdc" \
             -sdc "sync=$frontend_cases/mux_sync.sdc" -rounds 1 || return 1
-        [[ -s $incremental_base/out/changes.tcl ]] || { note "the base run exited $status without a change list"; return 1; }
-        grep -q '^place u_mux ' "$incremental_base/out/solution.0.txt" || { note "the base run does not place u_mux"; return 1; }
-        incremental_base_done=ok
+        [[ -s $base_run/out/changes.tcl ]] || { note "the base run exited $status without a change list"; return 1; }
+        grep -q '^place u_mux ' "$base_run/out/solution.0.txt" || { note "the base run does not place u_mux"; return 1; }
+        base_run_done=ok
     fi
-    [[ $incremental_base_done == ok ]] || { note "the base run failed"; return 1; }
+    [[ $base_run_done == ok ]] || { note "the base run failed"; return 1; }
 }
 
-# incremental_run DIR EDIT [OPTION...]: the tool with -incremental on the
+# frontend_incremental_run DIR EDIT [OPTION...]: the tool with -incremental on the
 # base's start database edited by EDIT (none, replayed, or an edit of
 # edit_start.tcl), status in $status and the engine's calls in DIR/calls
-incremental_run() {
+frontend_incremental_run() {
     local dir=$1 edit=$2
     shift 2
     rm -rf "$dir"
     mkdir -p "$dir"
-    incremental_base || return 1
+    base_run_ready || return 1
     case $edit in
-        none) cp "$incremental_base/start.odb" "$dir/start.odb" ;;
+        none) cp "$base_run/start.odb" "$dir/start.odb" ;;
         replayed)
-            DOME_START=$incremental_base/start.odb DOME_CHANGES=$incremental_base/out/changes.tcl DOME_OUT=$dir/start.odb \
+            DOME_START=$base_run/start.odb DOME_CHANGES=$base_run/out/changes.tcl DOME_OUT=$dir/start.odb \
                 timeout 300 openroad -no_init -no_splash -exit "$root/flow/dome/replay.tcl" >"$dir/edit.log" 2>&1
             rm -f "$dir/released.txt" ;;
         *)
-            DOME_EDIT_IN=$incremental_base/start.odb DOME_EDIT_OUT=$dir/start.odb DOME_EDIT=$edit timeout 300 \
+            DOME_EDIT_IN=$base_run/start.odb DOME_EDIT_OUT=$dir/start.odb DOME_EDIT=$edit timeout 300 \
                 openroad -no_init -no_splash -exit "$here/edit_start.tcl" >"$dir/edit.log" 2>&1 ;;
     esac
     [[ -s $dir/start.odb ]] || { note "edit '$edit' failed: $(tail -n 1 "$dir/edit.log" | head -c 200)"; return 1; }
@@ -42,7 +42,7 @@ incremental_run() {
         -sdc "func=$frontend_cases/mux_func.sdc" -sdc "sync=$frontend_cases/mux_sync.sdc" \
         -corner "slow=$frontend_cases/slow.tcl" -corner "fast=$frontend_cases/fast.tcl" \
         -rc "$frontend_cases/rc.tcl" -tracks "$frontend_cases/tracks.txt" -out "$dir/out" \
-        -engine "$here/fake_engine.sh" -jobs 2 -keep_mux -incremental "$incremental_base/out" "$@" >"$dir/log" 2>&1
+        -engine "$here/fake_engine.sh" -jobs 2 -keep_mux -incremental "$base_run/out" "$@" >"$dir/log" 2>&1
     status=$?
     [[ $status -ne 124 ]] || { note "bin/dome-cts ran past 900 s"; return 1; }
 }
@@ -53,9 +53,9 @@ incremental_run() {
 add_test frontend frontend_incremental_plumbing
 test_frontend_incremental_plumbing() {
     local dir=$scratch/frontend/incremental_same base_out spot expected seen calls rows
-    incremental_run "$dir" none -rounds 2 -spread 0.001 || return 1
+    frontend_incremental_run "$dir" none -rounds 2 -spread 0.001 || return 1
     [[ $status -eq 0 || $status -eq 4 ]] || { note "bin/dome-cts exited $status: $(grep -v '^\[' "$dir/log" | tail -n 1 | head -c 200)"; return 1; }
-    base_out=$incremental_base/out
+    base_out=$base_run/out
 
     # The engine's command lines
     calls=$(grep -c '^solve ' "$dir/calls" 2>/dev/null)
@@ -100,7 +100,7 @@ test_frontend_incremental_plumbing() {
 add_test frontend frontend_incremental_released
 test_frontend_incremental_released() {
     local dir=$scratch/frontend/incremental_view
-    incremental_run "$dir" "view blk_stub" -rounds 1 || return 1
+    frontend_incremental_run "$dir" "view blk_stub" -rounds 1 || return 1
     [[ $status -eq 0 || $status -eq 4 ]] || { note "bin/dome-cts exited $status: $(grep -v '^\[' "$dir/log" | tail -n 1 | head -c 200)"; return 1; }
     for pin in u_a/ck u_b/ck; do
         grep -qx "sink $pin view blk_stub changed: abstract changed" "$dir/out/released.txt" 2>/dev/null ||
@@ -119,12 +119,12 @@ test_frontend_incremental_released() {
 add_test frontend frontend_incremental_refused
 test_frontend_incremental_refused() {
     local dir=$scratch/frontend/incremental_refused
-    incremental_run "$dir/moved" "move u_b 540" || return 1
+    frontend_incremental_run "$dir/moved" "move u_b 540" || return 1
     refused "$dir/moved" "the base trunk does not replay: dome-cts change list: a trunk input changed since it was built: inst u_b"
-    incremental_run "$dir/replayed" replayed || return 1
+    frontend_incremental_run "$dir/replayed" replayed || return 1
     refused "$dir/replayed" "the base trunk does not replay: dome-cts change list: the database already holds trunk cell dome_buf_0"
     mkdir -p "$dir/empty_base"
-    incremental_run "$dir/missing" none -incremental "$dir/empty_base" || return 1
+    frontend_incremental_run "$dir/missing" none -incremental "$dir/empty_base" || return 1
     refused "$dir/missing" "incremental .*/empty_base: cannot read problem.txt"
     [[ -z $why ]]
 }
