@@ -138,8 +138,23 @@ database, 68 s). On the post-drop start database of `second_drop`, where the
 mux stands one site east, it replayed 40 cells and 43 nets and released the
 eight router pins, 23 nets and 23 cells, and put `u_clkmux` back at
 (257.742, 101.790) MX, `FIRM`. The list written before this change stopped on
-`place u_clkmux was '257742 101790 MX', now '257796 101790 MX'`. The tool
-was not run on `second_drop`.
+`place u_clkmux was '257742 101790 MX', now '257796 101790 MX'`.
+
+The tool itself then ran on the `second_drop` start database with
+`-incremental` on that folder, the same engine as the reduced drop and
+`-jobs 2`, outside the flow and without routing. The replay released 54
+records and moved the mux back. The rounds at the timer were:
+
+| round | engine | worst spread ps | buffers kept of 63 | wire kept of 3,392.1 um | sinks untouched of 16 |
+|---|---|---|---|---|---|
+| 0 | build | 18.29 | 28 | 1,295.5 | 4 |
+| 1 | retune 14 | 13.28 | 20 | 635.3 | 0 |
+| 2 | retune 13 | 11.02 | 17 | 473.0 | 0 |
+
+In round 3 the engine stopped with status 2 on its own previous solution
+(`its knob records under rule delay lowratio 2 20 give u_spm_3/clk_net func
+slow 745.06 ps, where it predicts 745.08 ps`), so the tool exited 1 after
+158 s and wrote no change list or report.
 
 ## Stage times
 
@@ -169,4 +184,5 @@ outside it.
   changes no RTL.
 - The drop's dome path misses the capacitance bar, and the tool's loop ended
   at 5.56 ps against its 4 ps stop.
-- `make drop ARR=second` was not run.
+- `make drop ARR=second` was not run. The tool alone on `second_drop`
+  stopped in round 3 on the engine's check of its previous solution.
