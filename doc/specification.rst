@@ -40,7 +40,7 @@ reserved tracks     the reserved-track file of the user guide
 =================== ===========================================================
 output              content
 =================== ===========================================================
-``changes.tcl``     change list of the placed clock mux, trunk buffers, nets,
+``changes.tcl``     change list of the clock mux's site, trunk buffers, nets,
                     wires and vias in plain
                     ``odb`` and OpenROAD commands. It opens with a checksum
                     of the trunk's own inputs, which must match for a replay,
@@ -48,6 +48,8 @@ output              content
 ``report.txt``      one row per sink, mode and corner (below)
 ``trunk.spef``      OpenRCX extraction of the drawn trunk, as the last timer pass
                     read it
+``released.txt``    in an incremental run, the sinks, nets and cells of the old
+                    trunk that its replay released, each with its cause
 =================== ===========================================================
 
 The command line, the problem, solution and correction files and the
@@ -201,7 +203,8 @@ on each of the following:
 * a file of another format version, a short or unknown record, or other units,
 * a change list replayed on a database whose trunk inputs give another
   checksum, with the first changed item named, or that already holds the
-  trunk's buffers,
+  trunk's buffers, and in the same way an incremental run whose old change
+  list does not replay on its database,
 * in an incremental run, a base solution whose trunk does not lay again on
   its own problem, with the first misfit named, or a released record that
   names nothing of the base solution.
@@ -225,7 +228,9 @@ the targets move and delay is added once at the root of each unchanged
 subtree, which keeps their relative balance. The rebuilt branches are built
 under the rule set of the kept trunk's ``rule`` record, and no other candidate
 is built, because a new choice would redraw most of the trunk for a small move
-of one pin.
+of one pin. The report lists every buffer, net and sink that was added,
+changed, released or removed, counts the kept ones, and gives each kept
+sink's latency against the old report in every mode and corner.
 
 The new start database is built by the stock flow alone, so its top cells are
 placed without regard to the old trunk. The old change list is replayed on it
@@ -236,10 +241,9 @@ for each partition view, and none of the whole top:
 checksum         covers
 ================ ==============================================================
 ``trunk``        die, rows and track grid, the master, origin and orientation
-                 of every block instance, the master of each clock mux and the
-                 origin of each mux that the trunk does not move, the clock
-                 ports, the reserved-track file, the buffer masters and the
-                 corner Liberty files
+                 of every block instance, the master of each clock mux, the
+                 clock ports, the reserved-track file, the buffer masters and
+                 the corner Liberty files
 ``view:MASTER``  the partition master's abstract and its timing model at each
                  corner
 ================ ==============================================================
@@ -250,9 +254,13 @@ pins. Placed top cells other than the trunk's own (link repeaters, tie cells)
 are not part of that checksum, since a rebuilt start database places them
 anew. They are checked against every kept site instead.
 
-A changed partition view releases that view's sinks. A kept buffer or mux
-whose site is taken by a placed cell or a placement blockage is released with
-the branch below it, and so is a kept net whose wire or via crosses a routing
+The change list places every clock mux at the origin and orientation it had
+in the run that wrote it, whether the engine placed it or it was kept with
+``-keep_mux``, so a mux that the rebuilt start database placed a site away is
+put back. A changed partition view releases that view's sinks. A kept buffer
+or mux whose site is taken by a placed cell or a placement blockage is
+released with the branch below it, a mux also with every net on its pins,
+and so is a kept net whose wire or via crosses a routing
 obstruction or a shape of a changed view. Every net and cell that then serves
 only released sinks is released too, and the via stack down to each released
 pin is left out. A released buffer is never handed to the legalizer, which

@@ -412,6 +412,24 @@ test                                     what it shows                          
                                          changed ``blk_stub`` view, everything is
                                          released and the mux inputs stay on ``clk_a``
                                          and ``clk_b``
+``replay_mux_moved``                     the ``-keep_mux`` list on a start database with   R31          passing
+                                         ``u_mux`` one site east replays everything and
+                                         puts the mux back on its own site, ``FIRM``
+``replay_mux_site_taken``                a tie cell on the mux's site releases the mux,    R14, R31     passing
+                                         every net on its pins and the sinks below, and
+                                         the mux stays where the database has it
+``frontend_incremental_plumbing``        ``-incremental`` on an unchanged database with    R7, R20      passing
+                                         the stand-in engine: the base problem, kept
+                                         solution and ``released.txt`` reach the engine
+                                         in every round, the mux goes to the base
+                                         trunk's site, the change list holds the base's
+                                         cells and every kept sink's latency is the
+                                         base report's
+``frontend_incremental_released``        a changed ``blk_stub`` view: ``released.txt``     R27          passing
+                                         releases both sinks and the report lists them
+``frontend_incremental_refused``         a moved partition, a database that holds the      R27          passing
+                                         trunk and a base folder without its files stop
+                                         the run before anything is written
 ======================================== ================================================ ============ ===========
 
 The replay tests edit a copy of the start database with ``odb`` commands
@@ -423,7 +441,12 @@ u_a's branch on the unchanged database, because the engine's stack at
 instances, the buffer list or the track file from the trunk checksum lets the
 replay run, and skipping the view, site or obstruction check releases nothing
 or names another cause. ``replay_kept_mux_released`` failed with ODB-0440
-while a load pin was kept without its net.
+while a load pin was kept without its net. With the mux's origin back in the
+``trunk`` checksum, ``replay_mux_moved`` stopped on ``place u_mux``, and
+without the release of the nets on a released mux's pins
+``replay_mux_site_taken`` found none released. With ``--released`` left out
+of the engine's command line, both incremental tests that read the calls
+failed.
 
 Self tests
 ==========
@@ -799,9 +822,9 @@ test                                         what it shows                      
                                              replay instead of releasing
 ``replay_tracks_reserved_otherwise``         another M8 phase in the track file stops the replay          R27      passing
 ``replay_trunk_present``                     a database that already holds the trunk is refused           R20      passing
-``frontend_incremental_*``                   ``-incremental`` on the replay tests' base run: a moved      R20,     listed miss
-                                             ``u_b`` stops before anything is written or the engine       R27
-                                             runs, an unchanged database releases nothing and gives the
+``frontend_incremental_*``                   ``-incremental`` on the replay tests' base run: a moved      R20,     moved: passing,
+                                             ``u_b`` stops before anything is written or the engine       R27      others: listed
+                                             runs, an unchanged database releases nothing and gives the            miss
                                              base trunk in round 0, a changed ``blk_stub`` releases
                                              ``u_a/ck`` only, and every solve gets the base run and
                                              ``released.txt``
@@ -836,7 +859,9 @@ added stage, one tile 1 ps later (``kept-trunk``; 0.3 ps passes), every sink
 the driver above its old one. Each fails the check that it breaks.
 
 All the engine tests fail on the present engine, which refuses
-``--base-problem``, and are listed. The reject tests would pass on such an
+``--base-problem``, and are listed, and so are the two front-end tests that
+reach the engine. With an engine built with the incremental mode, the three
+front-end tests passed. The reject tests would pass on such an
 engine, so each makes a control run that must solve. We also ran the suite
 on ``tests/engine/incremental_stand_in.sh``, which builds the changed
 problem from scratch and adds the records that such a rebuild gives. Only
@@ -859,6 +884,11 @@ Open items
   misses.
 * The engine's RC is compared with OpenRCX per trunk net in the dome path's
   ``rc`` step (``flow/dome/trunk_rc.tcl``), which reports but does not fail.
+* The front end's incremental tests use a stand-in engine that hands the
+  old trunk back with every object kept, so they judge the plumbing and the
+  report, not the engine's incremental mode (R5, R7). The reduced drop
+  (``make drop ARR=reduced``) runs outside CI, because hardening the second
+  router version alone takes longer than CI can spare.
 * The loop tests judge the engine against a stand-in timer and the placed
   mux against its own figures, not the timer's. How far the mux moves the
   trunk on a timed run is left to the run records.

@@ -251,6 +251,9 @@ option                 meaning
                        the engine's ``check``, if the engine exists)
 ``-keep_mux``          leave every clock mux where it stands; by default the
                        engine places each mux that is not ``FIXED``
+``-incremental DIR``   keep the trunk of the run whose output folder is DIR
+                       and rebuild only what the new database releases
+                       (`Incremental runs`_)
 ``-help``              print the usage
 ``-version``           print the version (``dome-cts 1.0``) and stop
 ====================== =========================================================
@@ -297,6 +300,8 @@ file                             content
 ``report.txt``                   the latency report of the final timer pass
 ``runtime.txt``                  the run's wall time, rounds, stop reason
                                  and kept round
+``released.txt``                 in an incremental run, the records that the
+                                 replay of the base trunk released
 ================================ ============================================
 
 The scratch folder ``work/`` inside the output folder holds the engine logs,
@@ -410,9 +415,8 @@ list was written:
 checksum          content
 ================= ==============================================================
 ``trunk``         die, rows and track grids, the master, origin and orientation
-                  of every block instance, the master of each clock mux and
-                  the origin of each mux the trunk leaves in place, the clock
-                  ports' shapes, the reserved-track file, the names and
+                  of every block instance, the master of each clock mux, the
+                  clock ports' shapes, the reserved-track file, the names and
                   abstracts of the masters that ``-buffers`` matches, and the
                   standard-cell Liberty files of each corner
 ``view:MASTER``   size, pin shapes and obstructions of a partition master, and
@@ -451,13 +455,29 @@ a line with its cause:
    cell dome_buf_13 site taken by placed cell dome_test_plant
    net dome_net_1 serves only released sinks
 
-The list then moves each clock mux that the engine placed, creates the trunk
-cells (``FIRM``, the odb name of DEF ``FIXED``, for the moved muxes as
+Every clock mux goes back to the site it had in the run that wrote the list,
+also when ``-keep_mux`` left it where the start database had it. The mux is
+checked like a trunk buffer, not by the ``trunk`` checksum, because a start
+database rebuilt by the stock flow may place it a site away, as the second
+arrangement's post-drop database did (``u_clkmux`` at 257.796 um instead of
+257.742 um). Only when its own site is taken by a placed cell is the mux
+released, and with it every net on its pins and the sinks below them:
+
+.. code-block:: text
+
+   cell u_mux site taken by placed cell dome_test_plant
+   net clk_mux on mux u_mux, site taken by placed cell dome_test_plant
+   sink u_a/ck below mux u_mux, site taken by placed cell dome_test_plant
+
+A released mux stays where the database has it.
+
+The list then puts each kept clock mux on its site, creates the trunk
+cells (``FIRM``, the odb name of DEF ``FIXED``, for the muxes as
 well), connects their supply pins, creates and connects the trunk nets,
 draws the wiring as special wires so that the router keeps it, and gives each
 trunk net the boolean property ``dome_trunk``. It ends with one line, for
 example ``dome-cts change list: 8 cells, 11 nets replayed``, counting the
-cells and nets it kept, and leaves ``dome_trunk_cells`` (the moved muxes
+cells and nets it kept, and leaves ``dome_trunk_cells`` (the kept muxes
 included) and ``dome_trunk_nets`` set to them for the commands that follow.
 ``flow/dome/replay.tcl`` is the test chip's replay step. It reads
 ``DOME_START``, sources ``DOME_CHANGES``, marks the trunk cells and nets
@@ -472,6 +492,76 @@ do-not-touch, and writes ``DOME_OUT`` and the released records in
 ``make dome ARR=<arr>`` runs the tool, this replay and the rest of the dome
 path (repair, routing with the trunk held, splice and extraction), see the
 chip flow document.
+
+Incremental runs
+----------------
+
+After a partition is hardened again, its new views change the insertion delay
+and often the clock pin of every copy, while the rest of the chip stands. The
+start database is rebuilt by the stock flow from the new views, and the tool
+is run on it with ``-incremental`` and the output folder of the run that drew
+the old trunk:
+
+.. code-block:: sh
+
+   bin/dome-cts -db build/reduced_drop/start/start.odb ... -keep_mux \
+       -incremental build/reduced/dome/tool -out build/reduced_drop/dome/tool
+
+The folder must hold that run's ``problem.txt``, ``runtime.txt``,
+``changes.tcl``, ``report.txt`` and the solution of the round that
+``runtime.txt`` names as kept. Before the clocks are traced, the front end
+replays the old change list on the database in a scratch ``openroad``. A
+replay error, such as a changed trunk input or a database that already holds
+the trunk, stops the run with the list's message before anything is written:
+
+.. code-block:: text
+
+   dome-cts: the base trunk does not replay: dome-cts change list: a trunk input changed since it was built: inst u_b was 'blk_stub 70000 20000 MY', now 'blk_stub 70540 20000 MY'; nothing was replayed
+
+Otherwise the replay's records (`Change list and replay`_) go to
+``released.txt`` in the output folder, empty when nothing was released. Every
+clock mux that the replay kept is moved to the old trunk's site in the
+database before the problem is written, so ``-keep_mux`` keeps it there. The
+engine then gets the old problem, the old kept solution and the released
+records in every round:
+
+.. code-block:: sh
+
+   dome-engine solve --problem OUT/problem.txt --out OUT/solution.0.txt ... \
+       --base-problem DIR/problem.txt --base DIR/solution.1.txt --released OUT/released.txt
+
+A round whose solution has no ``base`` or ``incremental`` record stops the
+run, because the engine did not keep the old trunk. The loop runs as in a
+normal run otherwise.
+
+The report ends with an incremental section:
+
+* the old trunk's round and rule, each mux moved to its site, and the counts
+  of released sinks, nets and cells,
+* every buffer, net and sink that the engine added, changed, released or
+  removed, from the solution's ``delta`` records, with its name in the old
+  trunk and the cause, followed by the counts of the kept ones,
+* the kept buffers, kept wire and untouched sinks against the old trunk's,
+  from the ``incremental`` record,
+* where the targets moved, the engine's shift of the kept sinks by clock,
+  mode and corner, from the ``shift`` records,
+* the latency of every kept sink in each mode and corner against the old
+  report, with the shift and its range per mode and corner.
+
+On an unchanged database the front end's test, with a stand-in engine that
+hands back the old trunk, gave:
+
+.. code-block:: text
+
+   Incremental run on the trunk of round 0 of .../incremental_base/out
+   base trunk: round 0, rule delay lowratio 2 20
+   clock mux u_mux moved from 115.020 64.800 to the base trunk's site 59.940 1.080 R0
+   released by the replay: 0 sinks, 0 nets, 0 cells (released.txt)
+
+   Kept of the base: 6 of 6 buffers, 225.7 of 225.7 um of wire, 2 of 2 sinks untouched
+
+   pin                          mode   corner      base       now    shift
+   u_a/ck                       func   slow       264.3     264.3     -0.0
 
 Errors and exit status
 ----------------------
@@ -718,6 +808,57 @@ printed ``graph 176 track pieces, 6498 nodes`` on stderr and exited 0, and
 ``solve`` wrote the same trunk of 8 buffers. With every ``free`` record
 removed from the problem, ``solve`` exited 3 with ``dome-engine: error: no
 legal solution: net clk_core: no buffer site near mux output u_clkmux/Y``.
+
+Netlist drop of the reduced chip
+--------------------------------
+
+The reduced chip has a netlist drop of its own, the arrangement
+``reduced_drop``. Its router is hardened again with the reorder buffers
+moved west, the clock tree of the second router version and the clock pin
+16.3 um further north, while its footprint and data pins stay where the
+reduced top budgets them. From a clean checkout, the reduced chip is built
+first and then the drop:
+
+.. code-block:: sh
+
+   make engine
+   make chip ARR=reduced PART_router_tile_CORES=3 PART_spm_tile_CORES=1 ROUTE_THREADS=4
+   make drop ARR=reduced PART_router_tile_CORES=3 PART_spm_tile_CORES=1 ROUTE_THREADS=4
+
+``make chip`` ends with the comparison, which exits non-zero on the reduced
+chip's missed capacitance bar, after every stage is written. ``make drop``
+needs only the reduced dome path (``build/reduced/dome/ready``). It hardens
+both masters of ``reduced_drop``, builds and measures its start database,
+baseline and baseline rerun, and then runs the dome path with the tool given
+``-incremental build/reduced/dome/tool``. The drop's views took 20 minutes
+here with the router on two cores, and the rest of the drop 14 minutes with
+four routing threads. The tool's log starts with the replay of the old
+trunk:
+
+.. code-block:: text
+
+   dome-cts: base trunk of .../reduced/dome/tool replays, 8 records released, 1 clock muxes moved to its sites
+
+``build/reduced_drop/dome/tool/released.txt`` releases both router pins and
+the buffers and nets that served only them. The clock mux, which the stock
+placement of the new start database put two sites west and one row up, goes
+back to the old trunk's site. The report's incremental section gave:
+
+.. code-block:: text
+
+   kept: 4 cells, 5 nets, 2 sinks
+   Kept of the base: 4 of 13 buffers, 130.7 of 443.7 um of wire, 1 of 4 sinks untouched
+
+   pin                          mode   corner      base       now    shift
+   u_spm_0/clk_net              func   slow       348.1     307.9    -40.2
+   u_spm_0/clk_core             func   slow       261.6     261.6      0.0
+
+The new routers are about 35 ps faster at the slow corner, so the targets
+moved down and the kept scratchpad pins followed. ``build/reduced_drop/compare.md``
+has the bars against the new baseline, with the rerun as the noise line.
+The routed skew was 6.00 ps at worst and the trunk capacitance 59.3 fF
+against a limit of 34.3 fF. The run record on the reduced drop has the
+figures and stage times.
 
 File formats
 ============
