@@ -109,6 +109,20 @@ Repeaters go only on buffer
 sites above free channel rows and are chosen by dynamic programming for the
 least capacitance under the planned slew of 54 ps at both corners.
 
+Under the latency rule set the tree is grown from the driver instead. The
+load with the most latency behind its fastest route sets the clock's target,
+and that route is laid first. The other loads then join the tree one at a
+time, the cheapest first. A join costs the wire to it plus 0.6 um for every ps
+that the load would still arrive early at the slow corner, because a stage
+gives about 19 ps per fF of its pins and the track about 0.09 fF per um. A
+point that would make the load late by more than 5 ps is never joined. A load
+that arrives early gets a run of stage sites next to its join, so that loads
+of like need that join below it share one chain. Arrival is estimated at the
+delay per um from the driver to the latest load of a buffered draft of the
+same tree, drafted up to three times. The track within 3 um of the pins of
+other nets stays free while a tree is grown, so that no later net is walled
+off from its pin.
+
 Every merge is then balanced at both corners, lowest first. Each side can take
 delay stages and a detour on its own wire, and its lowest repeater can change
 size. Every setting is timed on the whole tree with the Liberty tables, the
@@ -122,25 +136,27 @@ sets its slow and fast targets together for all of its pins in every mode.
 
 The balance reacts strongly to small changes in how the tree is built, and no
 single way of building it wins on every floorplan. The first round therefore
-builds four candidate trunks side by side under the rule sets below and keeps
+builds five candidate trunks side by side under the rule sets below and keeps
 one.
 
-======================= ======= =========== =========== ================
-rule set                pairing spare sites stage sites low-ratio chains
-======================= ======= =========== =========== ================
-``delay plain 4 10``    delay   4           10          no
-``delay lowratio 2 20`` delay   2           20          yes
-``wire lowratio 2 20``  wire    2           20          yes
-``wire lowratio 1 20``  wire    1           20          yes
-======================= ======= =========== =========== ================
+========================= ======= =========== =========== ================
+rule set                  pairing spare sites stage sites low-ratio chains
+========================= ======= =========== =========== ================
+``delay plain 4 10``      delay   4           10          no
+``delay lowratio 2 20``   delay   2           20          yes
+``wire lowratio 2 20``    wire    2           20          yes
+``wire lowratio 1 20``    wire    1           20          yes
+``latency lowratio 2 20`` none    2           20          yes
+========================= ======= =========== =========== ================
 
 Pairing by delay costs a pair its wire plus the wire that their difference in
 needed delay is worth, and gathers the sinks of one kind of partition under
 one subtree. Pairing by wire costs the wire alone, so a partition can share
 trunk with its neighbour of the other kind, and the two then carry less
-latency that they do not share. Spare sites are the stage sites reserved at a
-subtree root beyond the estimated need, and stage sites are the most that one
-side of a merge may use. A low-ratio chain mixes the stage cell with the
+latency that they do not share. The latency rule set pairs nothing and grows
+the tree from the driver, as above. Spare sites are the stage sites reserved
+at a subtree root, or next to a join, beyond the estimated need, and stage
+sites are the most that one side of a merge may use. A low-ratio chain mixes the stage cell with the
 buffer whose delay grows least from the fast corner to the slow one, and is
 offered only where a merge is not met without it.
 

@@ -904,8 +904,8 @@ wire         net, layer, centreline x0 y0 x1 y1; one straight segment
 via          net, via definition, x, y
 inslew       ``inst/pin`` of a trunk buffer or mux input, mode, corner, planned
              slew at the pin (ps)
-rule         rule set the trunk was built under: pairing (``delay`` or
-             ``wire``), chains (``plain`` or ``lowratio``), spare stage sites,
+rule         rule set the trunk was built under: pairing (``delay``, ``wire``
+             or ``latency``), chains (``plain`` or ``lowratio``), spare stage sites,
              stage sites a side
 predict      sink, mode, corner, predicted latency with insertion, slew at pin
 anchor       sink, mode, corner, the engine's model latency of the previous
@@ -1271,6 +1271,36 @@ scratchpads' ``clk_net`` pins need 60 to 70 ps more than the routers, and
 their subtree gets one such run. A load that meets the others only at the last
 merge keeps a branch of its own from the root, and the log names it with the
 reason.
+
+The latency rule set grows each tree from its driver instead. The engine
+first finds the shortest free route from the driver to every load and takes
+the load with the most latency behind the end of that route as the latest.
+Its route is laid first, with the port's repeater on the first straight drop,
+and sets the target that every other load is padded to. The other loads then
+join one at a time. For each load the engine searches from the load's drop to
+every point of the tree grown so far and costs a point at its wire plus
+0.6 um per ps that the load would still arrive early at the slow corner. The
+load with the cheapest point joins there. A point that leaves the load more
+than 5 ps late is never taken. Where the load would arrive early by more than
+half a stage, a run of stage sites is reserved next to the join and the
+branch is routed through it, so that a later load of like need can join below
+the run and share its chain. The log gives the latest load, the target and
+every join, for example:
+
+.. code-block:: text
+
+   net clk_noc: latest load u_router_3_2/clk, 220.064 ps behind it, target 629.894 ps at the first corner, 0.745693 ps per um
+   net clk_noc: 5 stage sites below 202.768 97.396 for u_clkmux/B1
+
+Arrival along the tree is estimated at one delay per um. The line that the
+buffering would draw alone is too fast for it (about 0.47 ps per um at the
+slow corner on the full arrangements, against 0.75 to 0.93 ps per um drawn),
+because the taps of a shared trunk load its repeaters. Each tree is therefore
+drafted and buffered up to three times, each draft with the delay per um from
+its driver to its latest load in the one before, and the tree that is kept is
+drawn with the last figure, or with the mean of the last two where they still
+differ by more than a twentieth. While a tree is grown, the track within 3 um
+of the pins of nets not yet built stays free.
 
 A mux output always drives exactly one repeater at the nearest buffer drop. A
 clock port drives one repeater at the first drop on its way to the loads. The

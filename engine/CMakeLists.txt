@@ -25,6 +25,7 @@ add_library(dome
   src/shapes.cpp
   src/correction.cpp
   src/place.cpp
+  src/latency.cpp
   src/run.cpp)
 target_include_directories(dome PUBLIC include)
 target_link_libraries(dome PUBLIC ZLIB::ZLIB Threads::Threads)

@@ -20,6 +20,8 @@ const double kLn9 = std::log(9.0);
 const double kViaPenalty = 0.5;  // um of wire that one turn is worth
 // Longest track between two drops of one stage run (um)
 const double kRunGap = 12.0;
+// Drafts of a latency-first tree before the one that is kept
+const int kDrafts = 3;
 
 struct Option {
     double cap = 0, elm = 0, cost = 0;
@@ -168,6 +170,19 @@ void Builder::markChannels() {
                 if (node.x >= run.x0 - 1.0 && node.x <= run.x1 + 1.0) inChannel_[n] = 1;
         }
     }
+}
+
+// Port's repeater: the first drop on a path from the port that the track
+// runs straight through
+int Builder::straightDrop(const std::vector<int>& path) const {
+    for (size_t i = 1; i + 1 < path.size(); ++i) {
+        int n = path[i];
+        if (!graph_.nodes[n].drop || !graph_.tracks[graph_.nodes[n].track].vertical) continue;
+        if (!graph_.sameTrack(path[i - 1], n) || !graph_.sameTrack(path[i + 1], n)) continue;
+        if (graph_.nodes[path[i - 1]].partner == n || graph_.nodes[path[i + 1]].partner == n) continue;
+        return static_cast<int>(i);
+    }
+    return -1;
 }
 
 // Buffers stay clear of the mux, whose pin stubs fill the rows around it.
@@ -491,16 +506,10 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
     if (net.loads.empty()) throw InputError(problem_.path + ": net " + net.name + " has no load");
 
     // Loads and their candidate nodes
-    struct Load {
-        std::vector<int> candidates;
-        int sink = -1, mux = -1;
-        std::string pin;
-        double delay = 0;
-    };
-    std::vector<Load> loads;
+    std::vector<NetLoad> loads;
     double cx = 0, cy = 0;
     for (auto& name : net.loads) {
-        Load load;
+        NetLoad load;
         load.sink = findLoadSink(problem_, name);
         if (load.sink >= 0) {
             load.candidates = graph_.sinkNodes[load.sink];
@@ -533,6 +542,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
         bool alive = true;
         bool staged = false;
         std::string name;
+        double lead = 0;  // track from a load's root down to its pin
     };
     std::vector<Subtree> subtrees;
     for (auto& load : loads) {
@@ -570,9 +580,12 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
             run = {chosen};
             log << "net " << net.name << ": no buffer site near " << name << "\n";
         }
-        for (size_t i = 1; i < run.size(); ++i) parent[run[i]] = run[i - 1];
-        for (int n : run) subtreeOf[n] = static_cast<int>(subtrees.size());
         Subtree leaf;
+        for (size_t i = 1; i < run.size(); ++i) {
+            parent[run[i]] = run[i - 1];
+            leaf.lead += graph_.distanceAlong(run[i - 1], run[i]);
+        }
+        for (int n : run) subtreeOf[n] = static_cast<int>(subtrees.size());
         leaf.root = run.front();
         leaf.delay = load.delay;
         leaf.name = name;
@@ -607,6 +620,21 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
     }
 
     auto claim = [&](int node, int id) { subtreeOf[node] = id; };
+
+    if (engine_.rules.latencyFirst) {
+        std::vector<Lead> leads;
+        for (size_t i = 0; i < loads.size(); ++i) {
+            Lead lead;
+            lead.root = subtrees[i].root;
+            lead.length = subtrees[i].lead;
+            lead.delay = subtrees[i].delay;
+            lead.name = subtrees[i].name;
+            lead.balanced = loads[i].sink >= 0 || balancedMuxInput(problem_, netIndex, lead.name);
+            leads.push_back(lead);
+        }
+        growFromDriver(netIndex, driverNode, repeaterChain, leads, parent, subtreeOf, log);
+        return assemble(trunk, tree, driverNode, loads, parent, subtreeOf);
+    }
 
     // Where the engine places the mux, the load with the most latency behind
     // it is joined to the port first, by the shortest free route, and the
@@ -645,15 +673,8 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
 
     // The port's repeater goes on the spine, and the other loads join the
     // spine below it.
-    int forcedIndex = -1;
+    int forcedIndex = straightDrop(spine);
     std::vector<int> joins;
-    for (size_t i = 1; i + 1 < spine.size() && forcedIndex < 0; ++i) {
-        int n = spine[i];
-        if (!graph_.nodes[n].drop || !graph_.tracks[graph_.nodes[n].track].vertical) continue;
-        if (!graph_.sameTrack(spine[i - 1], n) || !graph_.sameTrack(spine[i + 1], n)) continue;
-        if (graph_.nodes[spine[i - 1]].partner == n || graph_.nodes[spine[i + 1]].partner == n) continue;
-        forcedIndex = static_cast<int>(i);
-    }
     for (size_t i = forcedIndex < 0 ? 1 : forcedIndex + 2; i < spine.size(); ++i)
         if (passable(spine[i])) joins.push_back(spine[i]);
 
@@ -1016,20 +1037,17 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
     parent[driverNode] = -1;
     if (!repeaterChain.empty()) forcedBuffer_ = repeaterChain[repeaterChain.size() - 2];
     if (repeaterChain.empty()) {
-        // Port: the first drop on the way to the loads that the track runs
-        // straight through
-        for (size_t i = 1; i + 1 < path.size(); ++i) {
-            int n = path[i];
-            if (!graph_.nodes[n].drop || !graph_.tracks[graph_.nodes[n].track].vertical) continue;
-            if (!graph_.sameTrack(path[i - 1], n) || !graph_.sameTrack(path[i + 1], n)) continue;
-            if (graph_.nodes[path[i - 1]].partner == n || graph_.nodes[path[i + 1]].partner == n) continue;
-            forcedBuffer_ = n;
-            break;
-        }
+        int at = straightDrop(path);
+        if (at >= 0) forcedBuffer_ = path[at];
     }
     for (int n : path) subtreeOf[n] = 0;
+    return assemble(trunk, tree, driverNode, loads, parent, subtreeOf);
+}
 
-    // Tree nodes from the driver down
+// Tree nodes from the driver down, over the graph nodes claimed for the net
+Tree Builder::assemble(Trunk& trunk, Tree tree, int driverNode, const std::vector<NetLoad>& loads,
+                       const std::vector<int>& parent, const std::vector<int>& subtreeOf) {
+    const size_t count = graph_.nodes.size();
     std::vector<std::vector<int>> children(count);
     std::vector<int> members;
     for (size_t n = 0; n < count; ++n)
@@ -1066,7 +1084,7 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log) {
                     node.pinY = drop.y;
                 }
             }
-    for (auto& node : tree.nodes) owner[node.node] = netIndex;
+    for (auto& node : tree.nodes) owner[node.node] = tree.net;
     return tree;
 }
 
@@ -1469,19 +1487,58 @@ std::vector<int> Builder::order() const {
 }
 
 int Builder::addTree(Trunk& trunk, int net, std::ostream& log) {
-    forcedBuffer_ = -1;
-    Tree tree = topology(trunk, net, log);
-    if (tree.sourceMux >= 0) {
-        const Mux& mux = problem_.muxes[tree.sourceMux];
-        const PinDrop& drop = trunk.muxPins.at({tree.sourceMux, mux.output});
-        tree.driverPinX = drop.x;
-        tree.driverPinY = drop.y;
+    auto draw = [&](std::ostream& out) {
+        forcedBuffer_ = -1;
+        Tree tree = topology(trunk, net, out);
+        if (tree.sourceMux >= 0) {
+            const Mux& mux = problem_.muxes[tree.sourceMux];
+            const PinDrop& drop = trunk.muxPins.at({tree.sourceMux, mux.output});
+            tree.driverPinX = drop.x;
+            tree.driverPinY = drop.y;
+        }
+        buffer(tree, net);
+        trunk.trees.push_back(std::move(tree));
+        int t = static_cast<int>(trunk.trees.size()) - 1;
+        if (trunk.trees[t].sourceMux < 0) splitPortRun(trunk, t);
+        return t;
+    };
+
+    // A latency-first tree is drafted first, and each buffered draft gives
+    // the delay per um from the driver to its latest load, which the next
+    // draft is drawn with. The line that the buffering would draw alone is
+    // far faster than the trunk, whose taps load its repeaters. The drafts
+    // need not settle, so where the last two differ by more than a twentieth
+    // the tree is drawn with their mean.
+    lineDelay_ = 0;
+    std::vector<double> drafted;
+    for (int pass = 0; pass < kDrafts && engine_.rules.latencyFirst; ++pass) {
+        std::vector<int> ownerBefore = owner;
+        SiteMap sitesBefore = sites;
+        std::ostringstream quiet;
+        int t = draw(quiet);
+        const Tree& tree = trunk.trees[t];
+        std::string pin = tree.sourceMux >= 0 ? problem_.muxes[tree.sourceMux].inputByClock.begin()->second : "";
+        double slew = tree.sourceMux >= 0 ? 30 : problem_.inputSlew(problem_.nets[net].driver);
+        TreeTiming timing = engine_.time(tree, 0, 0, 0, slew, slew, pin);
+        for (size_t i = 0; i < tree.nodes.size(); ++i) {
+            if (tree.nodes[i].node != latestLoad_) continue;
+            double length = 0;
+            for (int at = static_cast<int>(i); at > 0; at = tree.nodes[at].parent) length += tree.nodes[at].length;
+            if (length > 0) drafted.push_back(timing.rise[i] / length);
+        }
+        trunk.trees.pop_back();
+        owner = ownerBefore;
+        sites = sitesBefore;
+        if (drafted.empty()) break;
+        lineDelay_ = drafted.back();
+        if (drafted.size() >= 2) {
+            double before = drafted[drafted.size() - 2];
+            if (std::fabs(lineDelay_ - before) <= 0.05 * before) break;
+            if (pass + 1 == kDrafts) lineDelay_ = 0.5 * (lineDelay_ + before);
+        }
     }
-    buffer(tree, net);
-    trunk.trees.push_back(std::move(tree));
-    int t = static_cast<int>(trunk.trees.size()) - 1;
-    if (trunk.trees[t].sourceMux < 0) splitPortRun(trunk, t);
-    return t;
+    if (lineDelay_ > 0) log << "net " << problem_.nets[net].name << ": trunk drawn at " << lineDelay_ << " ps per um\n";
+    return draw(log);
 }
 
 Tree replacePath(const Tree& tree, const Graph& graph, int upper, int lower, const std::vector<int>& path) {

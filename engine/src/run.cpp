@@ -161,7 +161,7 @@ std::vector<std::string> missRecords(const Problem& problem, const Predictions& 
 }
 
 std::vector<Rules> allRules() {
-    std::vector<Rules> rules(4);
+    std::vector<Rules> rules(5);
     for (size_t k = 1; k < rules.size(); ++k) {
         rules[k].lowRatioChains = true;
         rules[k].spareStages = 2;
@@ -170,6 +170,7 @@ std::vector<Rules> allRules() {
     rules[2].pairByDelay = false;
     rules[3].pairByDelay = false;
     rules[3].spareStages = 1;
+    rules[4].latencyFirst = true;
     return rules;
 }
 

@@ -81,7 +81,7 @@ Models loadModels(const Problem& problem) {
 }
 
 std::string Rules::name() const {
-    return std::string(pairByDelay ? "delay" : "wire") + (lowRatioChains ? " lowratio " : " plain ") +
+    return std::string(latencyFirst ? "latency" : pairByDelay ? "delay" : "wire") + (lowRatioChains ? " lowratio " : " plain ") +
            std::to_string(spareStages) + " " + std::to_string(maxStages);
 }
 

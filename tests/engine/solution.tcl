@@ -154,7 +154,7 @@ proc load_solution {path} {
             trunk { lappend S(trunk) [list $line {*}$fields] }
             inslew { lappend S(slews) [list $line {*}$fields] }
             rule {
-                if {[llength $fields] != 4 || [lindex $fields 0] ni {delay wire} || [lindex $fields 1] ni {plain lowratio}
+                if {[llength $fields] != 4 || [lindex $fields 0] ni {delay wire latency} || [lindex $fields 1] ni {plain lowratio}
                     || ![string is integer -strict [lindex $fields 2]] || ![string is integer -strict [lindex $fields 3]]} {
                     lappend S(problems) "line $line: rule record not in the format"
                 }

@@ -464,7 +464,7 @@ test_clock_summary_records() {
 
 # Candidate trunks and their rule sets
 
-rule_sets=("delay plain 4 10" "delay lowratio 2 20" "wire lowratio 2 20" "wire lowratio 1 20")
+rule_sets=("delay plain 4 10" "delay lowratio 2 20" "wire lowratio 2 20" "wire lowratio 1 20" "latency lowratio 2 20")
 
 # logged_dir CASE: sets $dir to a folder with the case solved once in this
 # run with its log, and $status to the exit status there

@@ -53,15 +53,39 @@ private:
     };
     std::vector<PinPoint> pinPoints_;  // mux pin access points
 
+    // A load of a net and the track points that reach it
+    struct NetLoad {
+        std::vector<int> candidates;
+        int sink = -1, mux = -1;
+        std::string pin;
+        double delay = 0;
+    };
+    // A load led to its buffer drop, as the latency-first tree joins it
+    struct Lead {
+        int root = -1;       // upper end of the lead, where the tree joins it
+        double length = 0;   // track from the root down to the pin
+        double delay = 0;    // estimated latency behind the pin
+        bool balanced = true;
+        std::string name;
+    };
+
     void attachPins(Trunk& trunk);
     std::vector<int> searchFrom(int from, const std::vector<char>& root, const std::vector<char>& target) const;
     Tree topology(Trunk& trunk, int net, std::ostream& log);
+    void growFromDriver(int net, int driverNode, const std::vector<int>& repeaterChain, std::vector<Lead>& leads,
+                        std::vector<int>& parent, std::vector<int>& subtreeOf, std::ostream& log);
+    Tree assemble(Trunk& trunk, Tree tree, int driverNode, const std::vector<NetLoad>& loads,
+                  const std::vector<int>& parent, const std::vector<int>& subtreeOf);
+    double cheapLineDelay() const;
+    double lineDelay_ = 0;   // ps per um of the drawn trunk, measured on a first draft of a latency-first tree
+    int latestLoad_ = -1;    // graph node where that tree's latest load joins
     void buffer(Tree& tree, int net);
     void splitPortRun(Trunk& trunk, int tree);
     void markChannels();
     bool dropRun(const std::vector<int>& starts, int wanted, double slack, double towardsX, double towardsY,
                  std::vector<int>& chain, std::vector<int>& drops, std::vector<int>& route) const;
     bool fitsEveryBuffer(int node) const;
+    int straightDrop(const std::vector<int>& path) const;
     double estimateLoadDelay(const Trunk& trunk, const std::string& load) const;
 };
 

@@ -92,6 +92,7 @@ struct Access {
 // Construction rules of one candidate trunk
 struct Rules {
     bool pairByDelay = true;      // pairing cost adds the wire that the difference in needed delay is worth
+    bool latencyFirst = false;    // grown from the driver, latest load first, instead of paired bottom-up
     bool lowRatioChains = false;  // low-ratio stage chains where a merge is not met without them
     int spareStages = 4;          // stage sites reserved beyond the estimated need
     int maxStages = 10;           // stage sites one side of a merge may use
