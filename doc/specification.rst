@@ -109,19 +109,24 @@ Repeaters go only on buffer
 sites above free channel rows and are chosen by dynamic programming for the
 least capacitance under the planned slew of 54 ps at both corners.
 
-Under the latency rule set the tree is grown from the driver instead. The
-load with the most latency behind its fastest route sets the clock's target,
-and that route is laid first. The other loads then join the tree one at a
-time, the cheapest first. A join costs the wire to it plus 0.6 um for every ps
-that the load would still arrive early at the slow corner, because a stage
-gives about 19 ps per fF of its pins and the track about 0.09 fF per um. A
-point that would make the load late by more than 5 ps is never joined. A load
-that arrives early gets a run of stage sites next to its join, so that loads
-of like need that join below it share one chain. Arrival is estimated at the
-delay per um from the driver to the latest load of a buffered draft of the
-same tree, drafted up to three times. The track within 3 um of the pins of
-other nets stays free while a tree is grown, so that no later net is walled
-off from its pin.
+Under the latency rule set the tree is grown from the driver instead. Loads of
+one kind, whose estimated latency behind them differs by less than one stage
+delay, first get a tree of their own, grown in the same way from the free
+channel point nearest the middle of their drops, and that tree then counts as
+one load with the latency of its latest member. The load with the most latency
+behind its fastest route sets the clock's target, and that route is laid
+first. The other loads then join the tree one at a time, the cheapest first. A
+join costs the wire to it plus 0.6 um for every ps that the load would still
+arrive early at the slow corner, because a stage gives about 19 ps per fF of
+its pins and the track about 0.09 fF per um. A point that would make the load
+late by more than 5 ps is never joined. A load that arrives early gets a run
+of stage sites next to its join, or at its own end of the branch where none
+fits there, so that the padding between two kinds of partition lies in one
+chain above each kind's tree. Arrival is estimated at the delay per um from
+the driver to the latest load of a buffered draft of the same tree, drafted up
+to three times. The track within 3 um of the pins of other nets, and the route
+from the driver to the middle of a kind's tree, stay free while a tree is
+grown, so that nothing is walled off from what it must reach.
 
 Every merge is then balanced at both corners, lowest first. Each side can take
 delay stages and a detour on its own wire, and its lowest repeater can change

@@ -188,7 +188,7 @@ test                            what it shows                                   
                                 refused`` with that count and the solution has a
                                 ``retune`` record; with 2 the log's ``rebuild in round
                                 1 at the merge at X Y [..] [..]: reason`` matches the
-                                ``rebuild`` record, four candidates are logged, and a
+                                ``rebuild`` record, five candidates are logged, and a
                                 zero-residual round after it keeps the trunk and every
                                 gain
 ``previous_solution_checks``    ``shared_driver_a``: a previous solution relabelled with    R28              passing

@@ -1272,8 +1272,18 @@ their subtree gets one such run. A load that meets the others only at the last
 merge keeps a branch of its own from the root, and the log names it with the
 reason.
 
-The latency rule set grows each tree from its driver instead. The engine
-first finds the shortest free route from the driver to every load and takes
+The latency rule set grows each tree from its driver instead. The loads are
+first sorted by their estimated latency, and loads less than one stage delay
+apart are taken as one kind (on the full arrangements: the routers, the
+scratchpads' ``clk_net`` pins, and the mux input on its own). Each kind with
+more than one load gets a tree of its own, grown as below from the free
+point in a channel nearest the middle of its loads' drops, while the route
+from the driver to that point is kept free. The kind's tree then joins the
+driver's tree as one load, whose latency is that of its latest member, so the
+padding between the kinds goes into one chain above each kind's tree.
+
+A tree is grown as follows. The engine
+first finds the shortest free route from its root to every load and takes
 the load with the most latency behind the end of that route as the latest.
 Its route is laid first, with the port's repeater on the first straight drop,
 and sets the target that every other load is padded to. The other loads then
@@ -1282,15 +1292,16 @@ every point of the tree grown so far and costs a point at its wire plus
 0.6 um per ps that the load would still arrive early at the slow corner. The
 load with the cheapest point joins there. A point that leaves the load more
 than 5 ps late is never taken. Where the load would arrive early by more than
-half a stage, a run of stage sites is reserved next to the join and the
-branch is routed through it, so that a later load of like need can join below
-the run and share its chain. The log gives the latest load, the target and
-every join, for example:
+half a stage, a run of stage sites is reserved next to the join, or next to
+the load's own end of the branch where none fits there, and the branch is
+routed through it. The log gives each kind's tree, the latest load, the
+target and every join, for example on the second arrangement:
 
 .. code-block:: text
 
-   net clk_noc: latest load u_router_3_2/clk, 220.064 ps behind it, target 629.894 ps at the first corner, 0.745693 ps per um
-   net clk_noc: 5 stage sites below 202.768 97.396 for u_clkmux/B1
+   net clk_noc: 8 loads of one kind grown from 206.864 198.585
+   net clk_noc: latest load u_router_3_2/clk and 7 more, 419.26 ps behind it, target 649.831 ps at the first corner, 0.771603 ps per um
+   net clk_noc: 5 stage sites below the join at 213.008 92.276 for u_spm_3/clk_net and 3 more
 
 Arrival along the tree is estimated at one delay per um. The line that the
 buffering would draw alone is too fast for it (about 0.47 ps per um at the
@@ -1301,6 +1312,11 @@ its driver to its latest load in the one before, and the tree that is kept is
 drawn with the last figure, or with the mean of the last two where they still
 differ by more than a twentieth. While a tree is grown, the track within 3 um
 of the pins of nets not yet built stays free.
+
+The latency trees carry far less wire than the trees paired bottom-up, but
+their balance is no steadier: on the second arrangement's round 0 small
+changes to these rules gave between 298.9 and 340 fF at spreads between 7.2
+and 35.6 ps. The candidate is kept by the same ranking as the others.
 
 A mux output always drives exactly one repeater at the nearest buffer drop. A
 clock port drives one repeater at the first drop on its way to the loads. The
@@ -1453,7 +1469,7 @@ sink's model latency moved by more than 2 ps between two rounds, the timer's
 change over the model's change becomes that sink's gain, clamped to 0.5 to 2,
 which re-measures the sensitivity of whatever knob moved.
 
-Round 0 builds four candidate trunks, one under each rule set of the
+Round 0 builds five candidate trunks, one under each rule set of the
 specification, in threads of their own. The engine keeps at most four cores
 busy. A core whose candidate is done helps the others try the routes of a
 merge side, and a later round's balance gets three helpers, which changes

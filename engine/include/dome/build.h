@@ -67,6 +67,7 @@ private:
         double delay = 0;    // estimated latency behind the pin
         bool balanced = true;
         std::string name;
+        int farthest = -1;   // for loads grown as one, the root of the latest
     };
 
     void attachPins(Trunk& trunk);
@@ -74,6 +75,8 @@ private:
     Tree topology(Trunk& trunk, int net, std::ostream& log);
     void growFromDriver(int net, int driverNode, const std::vector<int>& repeaterChain, std::vector<Lead>& leads,
                         std::vector<int>& parent, std::vector<int>& subtreeOf, std::ostream& log);
+    void growTree(int net, int driverNode, const std::vector<int>& repeaterChain, std::vector<Lead>& leads,
+                  std::vector<int>& parent, std::vector<int>& subtreeOf, std::ostream& log, bool grouped);
     Tree assemble(Trunk& trunk, Tree tree, int driverNode, const std::vector<NetLoad>& loads,
                   const std::vector<int>& parent, const std::vector<int>& subtreeOf);
     double cheapLineDelay() const;

@@ -183,6 +183,11 @@ Missed bars and failing checks:
    skew 7.88 ps at worst, in a working copy whose flat timing did not run; not
    adopted, because the second arrangement's trunk reached 57.0 ps with the
    52 ps plan).
+   A fifth candidate grown from the driver, latest load first, with the loads
+   of each kind of partition in a tree of their own, is kept on the second
+   arrangement's round 0 at 322.2 fF against 369.9 fF in the engine, and not
+   on the first (`runs/latency_first.md`); it has not been through the dome
+   path yet.
    Signal wiring that crosses the trunk after the tool adds about 4 fF on the
    first arrangement (`runs/candidate_trunks.md`); it is neither planned for
    in the engine nor avoided.

@@ -1,0 +1,129 @@
+# Latency-first candidate trunk
+
+The trunk capacitance bar is missed on every arrangement, and the routed
+figure runs 15 to 18 fF over the engine's own summary. This record measures
+where the engine's round-0 trunk of the second arrangement spends its wire
+and pins, and gives the engine change that followed: a fifth candidate trunk
+grown from the driver, latest load first. Every figure below is the engine's
+own round 0 (`dome-engine solve`) on the problem files of the last full-size
+runs (`settled_loop.md`), with no timer pass and no routing.
+
+## Where the capacitance goes
+
+The second arrangement kept the rule set `delay lowratio 2 20` in round 0,
+at 369.9 fF (320.1 fF wire, 49.9 fF pins) and 8.37 ps. A temporary survey of
+the kept trunk, written from the engine's own trees, gave per tree:
+
+| tree | track | wire | stages (pins) | repeaters (pins) |
+|---|---|---|---|---|
+| `clk_noc` | 2,555 um | 242.2 fF | 21 (14.4 fF) | 28 (25.0 fF) |
+| `clk_core` (mux tree) | 662 um | 63.5 fF | 4 (2.8 fF) | 8 (5.7 fF) |
+| `clk_spm` | 152 um | 14.3 fF | 0 | 2 (1.0 fF) |
+
+Stages are not where the capacitance goes. The network clock's tree draws
+its loads along paths two to seven times their distance from the port, and
+pads them with that wire:
+
+```text
+survey load clk_noc u_router_1_1/clk path 698.3 manh 156.7 stages 0 arr 546.6
+survey load clk_noc u_spm_1/clk_net path 796.6 manh 107.4 stages 1 arr 620.8
+survey load clk_noc u_router_3_2/clk path 584.0 manh 537.3 stages 7 arr 553.5
+survey load clk_noc u_clkmux/B1 path 333.3 manh 251.4 stages 5 arr 342.3
+```
+
+The pairs merged bottom-up set the shape. The two outer scratchpads merge
+with each other over 304 um (`u_spm_3` with `u_spm_0`, equal delay
+estimates), the tree's root merge lies at (211, 110) near the mux, and from
+there the far routers are reached over a 298 um side with six stages while
+every other branch climbs to the router channel and comes back down. The mux
+input is not the load that sets the target on this arrangement: it takes
+five stages of padding, and the routers are reached at 547 to 624 ps because
+their own long sides set it. The mux tree itself pays 662 um for four pins
+in one row, which puts 438 ps behind the mux input.
+
+## Change
+
+The fifth rule set, `latency lowratio 2 20`, grows each tree from its driver
+(specification, Algorithm). Loads whose latency behind them differs by less
+than a stage form a kind, and each kind gets a tree of its own from the free
+channel point nearest the middle of its drops. The kinds then join the
+driver's tree, the latest first by its fastest route, the others where wire
+plus the padding they still lack cost least, and each padded kind gets one
+run of stage sites next to its join. On the second arrangement the three
+kinds are the eight routers, the four `clk_net` pins and the mux input:
+
+```text
+net clk_noc: 4 loads of one kind grown from 170 94.836
+net clk_noc: 8 loads of one kind grown from 206.864 198.585
+net clk_noc: latest load u_router_3_2/clk and 7 more, 419.26 ps behind it, target 649.831 ps at the first corner, 0.771603 ps per um
+net clk_noc: u_clkmux/B1 joins at 202.768 89.716 over 92.16 um, 93.1328 ps early at the first corner
+net clk_noc: 5 stage sites below the join at 213.008 92.276 for u_spm_3/clk_net and 3 more
+```
+
+The candidate is ranked like the others, and on the second arrangement it
+is kept:
+
+| figure, round 0 | before (`delay lowratio 2 20`) | after (`latency lowratio 2 20`) |
+|---|---|---|
+| trunk, wire + pins | 369.9 fF (320.1 + 49.9) | 322.2 fF (274.4 + 47.8) |
+| worst spread | 8.37 ps | 8.09 ps |
+| worst slew (plan 46.8 ps) | 46.69 ps | 46.65 ps |
+| buffers | 63 | 57 |
+| `clk_noc` M7 + M8 | 3,156 um | 2,661 um |
+| `clk_noc` trunk latency, slow | 546.6 to 623.6 ps | 440.5 to 512.5 ps |
+| latency behind `u_clkmux/B1`, slow | 438.1 ps | 364.8 ps |
+
+The first arrangement keeps `wire lowratio 1 20` (222.4 fF, 6.99 ps) and its
+solution is unchanged byte for byte, because the latency candidate there
+gives 255.1 fF at 15.54 ps.
+
+A round 1 was run on the new second-arrangement solution with a made-up
+correction (the predicted latencies, 2 ps later at slow on the routers of
+columns 0 and 1 and 1 ps earlier elsewhere). It laid the kept trunk again
+from its knob records at the predicted 8.09 ps, retuned four merges to
+6.55 ps, and then rebuilt at the merge of `u_spm_2` and `u_spm_3`, keeping a
+new latency trunk at 4.71 ps and 335.9 fF.
+
+## Variants
+
+Each variant changed the latency candidate only. The columns give its own
+round-0 trunk and worst spread on the second and first arrangements; a
+candidate is kept only where it ranks first.
+
+| variant | second | first |
+|---|---|---|
+| nearest join early enough, stage run at the load's end, 0.47 ps/um (the cheapest repeated line) | 301.4 fF, 153.5 ps (mux input wrongly taken as latest) | |
+| same at 0.8 ps/um | 340.3 fF, 6.65 ps (94 stages, 59 fF of stage pins) | |
+| join costs wire + 0.6 um per ps still early, run next to the join, 0.8 ps/um | 312.1 fF, 6.74 ps | 271.2 fF, 8.35 ps |
+| same, 0.7 to 0.9 ps/um | 312 to 331 fF, 6.7 to 8.5 ps | 267 to 291 fF, 6.6 to 14.2 ps |
+| same, 0.3 / 1.0 um per ps | 314 to 315 fF, 10.2 to 10.6 ps / 347 to 387 fF, 5.1 to 89 ps | |
+| line delay from buffered drafts (commit `5b8cce6`) | 339.7 fF, 9.78 ps | 288.0 fF, 8.99 ps |
+| lightest candidate within 2 ps of the best instead of the least spread | keeps 339.7 fF at 9.78 ps | unchanged |
+| kinds grown from their middle (kept) | 322.2 fF, 8.09 ps | 255.1 fF, 15.54 ps |
+| kinds from a crossing, runs inside a kind at the load's end | 298.9 fF, 35.55 ps | 248.8 fF, 8.26 ps |
+| a second latency set with one spare site, kinds from their middle | 331.2 fF, 7.23 ps | 243.8 fF, 3.56 ps |
+| same, kinds from a crossing, runs inside a kind at the load's end | 300.4 fF, 13.46 ps | 232.7 fF, 3.07 ps, slew 47.05 ps |
+| joins at least 12 um apart | 357 to 386 fF, 9.0 to 10.4 ps | 253 to 264 fF, 12.7 to 14.6 ps |
+
+The line delay that the buffering draws alone (0.47 ps per um) is far too
+fast for a shared trunk, whose taps load the repeaters (0.75 to 0.93 ps per
+um drawn), and the estimate decides which load is latest. The weight of the
+padding decides between wire and stages: with none, every load pads on its
+own branch, and the stage pins cost more than the wire saved. Every variant
+moved the spread by several ps either way on both arrangements, as the
+balance does for the other rule sets (`trunk_latency.md`). The second
+latency set was dropped because it keeps a trunk 21 fF heavier on the first
+arrangement, and the wider selection because it keeps a worse spread.
+
+## Not run or not met
+
+- The capacitance aim of this work (about 290 fF on the second arrangement
+  and 218 fF on the first, in the engine) is not met: 322.2 fF and 222.4 fF.
+- The dome path was not run with the new engine, so there is no timer pass,
+  routed capacitance or routed skew for the new trunk, and the closed loop
+  on it is untested beyond the made-up round 1 above.
+- The reduced arrangement was not run.
+- The candidate with one spare site met the 4 ps stop on the first
+  arrangement at 232.7 fF, but with a trunk input at 47.05 ps against the
+  planned 46.8 ps. Every net met the plan after buffering, so the balance let
+  it pass; that was not traced.
