@@ -52,11 +52,13 @@ double Builder::cheapLineDelay() const {
     return result;
 }
 
-// The latency-first tree of one net. The load with the most latency behind
-// its fastest route from the driver sets the target, and that route is laid
-// first. The other loads then join the tree one by one, the cheapest first,
-// where their wire and the padding they still need cost least, and a load
-// that arrives early gets a run of stage sites next to its join.
+// The latency-first tree of one net. Each kind of load gets a tree of its
+// own, and the kinds then join the driver's tree as single loads. In either
+// tree the load with the most latency behind its fastest route sets the
+// target and that route is laid first. The other loads join one by one, the
+// cheapest first, where their wire and the padding they still need cost
+// least, and a load that arrives early gets a run of stage sites next to its
+// join.
 void Builder::growFromDriver(int netIndex, int driverNode, const std::vector<int>& repeaterChain,
                              std::vector<Lead>& leads, std::vector<int>& parent, std::vector<int>& subtreeOf,
                              std::ostream& log) {
