@@ -104,6 +104,8 @@ candidate is kept only where it ranks first.
 | a second latency set with one spare site, kinds from their middle | 331.2 fF, 7.23 ps | 243.8 fF, 3.56 ps |
 | same, kinds from a crossing, runs inside a kind at the load's end | 300.4 fF, 13.46 ps | 232.7 fF, 3.07 ps, slew 47.05 ps |
 | joins at least 12 um apart | 357 to 386 fF, 9.0 to 10.4 ps | 253 to 264 fF, 12.7 to 14.6 ps |
+| padding weight inside a kind 0.3 / 1.0 / 2.0 um per ps | 353.5 / 371.1 / 376.7 fF, 9.15 / 10.6 / 13.5 ps | 255.1 / 270.9 / 275.0 fF, 15.5 / 7.85 / 5.26 ps |
+| 12 / 16 route options a side in the balance, this candidate only | 341.1 / 338.8 fF, 5.20 / 10.43 ps | 253.7 / 263.4 fF, 6.43 / 69.6 ps |
 
 The line delay that the buffering draws alone (0.47 ps per um) is far too
 fast for a shared trunk, whose taps load the repeaters (0.75 to 0.93 ps per
@@ -113,7 +115,9 @@ own branch, and the stage pins cost more than the wire saved. Every variant
 moved the spread by several ps either way on both arrangements, as the
 balance does for the other rule sets (`trunk_latency.md`). The second
 latency set was dropped because it keeps a trunk 21 fF heavier on the first
-arrangement, and the wider selection because it keeps a worse spread.
+arrangement, the wider selection because it keeps a worse spread, and twelve
+route options because the first arrangement would then keep a trunk 31 fF
+heavier.
 
 ## Not run or not met
 
