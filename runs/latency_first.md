@@ -105,6 +105,8 @@ candidate is kept only where it ranks first.
 | same, kinds from a crossing, runs inside a kind at the load's end | 300.4 fF, 13.46 ps | 232.7 fF, 3.07 ps, slew 47.05 ps |
 | joins at least 12 um apart | 357 to 386 fF, 9.0 to 10.4 ps | 253 to 264 fF, 12.7 to 14.6 ps |
 | padding weight inside a kind 0.3 / 1.0 / 2.0 um per ps | 353.5 / 371.1 / 376.7 fF, 9.15 / 10.6 / 13.5 ps | 255.1 / 270.9 / 275.0 fF, 15.5 / 7.85 / 5.26 ps |
+| kinds joined in halves across their longer side, meeting where the delays meet | 303.0 fF, 15.75 ps | 239.7 fF, 13.67 ps |
+| same, with spare stage sites at both halves | 321.5 fF, 12.42 ps | 231.9 fF, 216.1 ps |
 | 12 / 16 route options a side in the balance, this candidate only | 341.1 / 338.8 fF, 5.20 / 10.43 ps | 253.7 / 263.4 fF, 6.43 / 69.6 ps |
 
 The line delay that the buffering draws alone (0.47 ps per um) is far too
