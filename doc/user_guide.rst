@@ -1055,8 +1055,8 @@ wire         net, layer, centreline x0 y0 x1 y1; one straight segment
 via          net, via definition, x, y
 inslew       ``inst/pin`` of a trunk buffer or mux input, mode, corner, planned
              slew at the pin (ps)
-rule         rule set the trunk was built under: pairing (``delay`` or
-             ``wire``), chains (``plain`` or ``lowratio``), spare stage sites,
+rule         rule set the trunk was built under: pairing (``delay``, ``wire``
+             or ``latency``), chains (``plain`` or ``lowratio``), spare stage sites,
              stage sites a side
 predict      sink, mode, corner, predicted latency with insertion, slew at pin
 anchor       sink, mode, corner, the engine's model latency of the previous
@@ -1465,6 +1465,52 @@ their subtree gets one such run. A load that meets the others only at the last
 merge keeps a branch of its own from the root, and the log names it with the
 reason.
 
+The latency rule set grows each tree from its driver instead. The loads are
+first sorted by their estimated latency, and loads less than one stage delay
+apart are taken as one kind (on the full arrangements: the routers, the
+scratchpads' ``clk_net`` pins, and the mux input on its own). Each kind with
+more than one load gets a tree of its own, grown as below from the free
+point in a channel nearest the middle of its loads' drops, while the route
+from the driver to that point is kept free. The kind's tree then joins the
+driver's tree as one load, whose latency is that of its latest member, so the
+padding between the kinds goes into one chain above each kind's tree.
+
+A tree is grown as follows. The engine
+first finds the shortest free route from its root to every load and takes
+the load with the most latency behind the end of that route as the latest.
+Its route is laid first, with the port's repeater on the first straight drop,
+and sets the target that every other load is padded to. The other loads then
+join one at a time. For each load the engine searches from the load's drop to
+every point of the tree grown so far and costs a point at its wire plus
+0.6 um per ps that the load would still arrive early at the slow corner. The
+load with the cheapest point joins there. A point that leaves the load more
+than 5 ps late is never taken. Where the load would arrive early by more than
+half a stage, a run of stage sites is reserved next to the join, or next to
+the load's own end of the branch where none fits there, and the branch is
+routed through it. The log gives each kind's tree, the latest load, the
+target and every join, for example on the second arrangement:
+
+.. code-block:: text
+
+   net clk_noc: 8 loads of one kind grown from 206.864 198.585
+   net clk_noc: latest load u_router_3_2/clk and 7 more, 419.26 ps behind it, target 649.831 ps at the first corner, 0.771603 ps per um
+   net clk_noc: 5 stage sites below the join at 213.008 92.276 for u_spm_3/clk_net and 3 more
+
+Arrival along the tree is estimated at one delay per um. The line that the
+buffering would draw alone is too fast for it (about 0.47 ps per um at the
+slow corner on the full arrangements, against 0.75 to 0.93 ps per um drawn),
+because the taps of a shared trunk load its repeaters. Each tree is therefore
+drafted and buffered up to three times, each draft with the delay per um from
+its driver to its latest load in the one before, and the tree that is kept is
+drawn with the last figure, or with the mean of the last two where they still
+differ by more than a twentieth. While a tree is grown, the track within 3 um
+of the pins of nets not yet built stays free.
+
+The latency trees carry far less wire than the trees paired bottom-up, but
+their balance is no steadier: on the second arrangement's round 0 small
+changes to these rules gave between 298.9 and 340 fF at spreads between 7.2
+and 35.6 ps. The candidate is kept by the same ranking as the others.
+
 A mux output always drives exactly one repeater at the nearest buffer drop. A
 clock port drives one repeater at the first drop on its way to the loads. The
 port is an ideal source with its input transition, and at its loads the timer
@@ -1616,7 +1662,7 @@ sink's model latency moved by more than 2 ps between two rounds, the timer's
 change over the model's change becomes that sink's gain, clamped to 0.5 to 2,
 which re-measures the sensitivity of whatever knob moved.
 
-Round 0 builds four candidate trunks, one under each rule set of the
+Round 0 builds five candidate trunks, one under each rule set of the
 specification, in threads of their own. The engine keeps at most four cores
 busy. A core whose candidate is done helps the others try the routes of a
 merge side, and a later round's balance gets three helpers, which changes

@@ -26,6 +26,7 @@ add_library(dome
   src/correction.cpp
   src/place.cpp
   src/incremental.cpp
+  src/latency.cpp
   src/run.cpp)
 target_include_directories(dome PUBLIC include)
 target_link_libraries(dome PUBLIC ZLIB::ZLIB Threads::Threads)
