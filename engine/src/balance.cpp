@@ -89,6 +89,7 @@ struct Balancer::Setting {
     double detour = 0;
     int resized = -1;  // graph node of a repeater given another size
     bool lowRatio = false;  // stages in the low-ratio cell
+    int added = 0;          // stages ahead of the side's own, on a held side
     std::string resizedCell;
     Placement resizedPlacement;
 };
@@ -99,6 +100,7 @@ struct Balancer::Side {
     MergeSide merge;
     std::string names;
     std::vector<int> sinks;
+    bool held = false;  // keeps its cells and adds delay only above the first
 };
 
 Balancer::Balancer(Engine& engine, Builder& builder, Trunk& trunk, const Anchors& anchors)
@@ -497,6 +499,36 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
     }
     if (sides.size() < 2) return false;
 
+    // Held sides in a retune of an incremental trunk
+    auto keptOnly = [&](const Side& side) {
+        if (keptSinks.empty() || side.sinks.empty()) return false;
+        for (int sink : side.sinks)
+            if (!keptSinks.count(sink)) return false;
+        return true;
+    };
+    bool frozen = visit == Visit::retune && !keptSinks.empty();
+    for (size_t s = 0; s < sides.size(); ++s) {
+        Side& side = sides[s];
+        for (int sink : side.sinks) side.held = side.held || (visit == Visit::retune && keptSinks.count(sink));
+        frozen = frozen && keptOnly(side);
+        if (!side.held) continue;
+
+        // A held side's wire can only grow above its first cell, which is
+        // the root of the sinks it keeps
+        int top = -1;
+        for (int at = indexOf(tree, side.lower); at >= 0 && at != m; at = tree.nodes[at].parent)
+            if (!tree.nodes[at].buffer.empty() || tree.nodes[at].node == side.lower) top = at;
+        Setting& now = present[s];
+        now.upper = mergeNode;
+        now.lower = tree.nodes[top].node;
+        now.path.clear();
+        for (int i = top; i >= 0; i = tree.nodes[i].parent) {
+            now.path.push_back(tree.nodes[i].node);
+            if (i == m) break;
+        }
+        std::reverse(now.path.begin(), now.path.end());
+    }
+
     // A merge that still meets its tolerance is left alone once the first
     // pass has set it. A retune also leaves a merge whose miss is the one
     // the previous round balanced against, because searching it again on
@@ -521,7 +553,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                     steady = steady && std::fabs(record.choice.residual[k] - prior->second.choice.residual[k]) <= kSteadyMove;
             }
         }
-        if (met || steady || visit == Visit::survey) {
+        if (met || steady || frozen || visit == Visit::survey) {
             records[{t, mergeNode}] = record;
             return false;
         }
@@ -537,8 +569,9 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
     }
 
     // Stage sites of the present settings are free while the others are tried.
-    for (auto& setting : present)
-        for (auto& placement : setting.placements) builder_.sites.release(placement);
+    for (size_t s = 0; s < sides.size(); ++s)
+        if (!sides[s].held)
+            for (auto& placement : present[s].placements) builder_.sites.release(placement);
 
     // The routes offered to one side are closed to the sides after it, so
     // that no pair of settings puts two wires on one track.
@@ -598,16 +631,20 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
             double length = 0;
             for (size_t i = 1; i < path.size(); ++i) length += graph.distanceAlong(path[i - 1], path[i]);
 
-            // The tree on this route without stages
-            Tree routed = applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path, {}, {}, {});
+            // The tree on this route without stages, or with its own on a
+            // held side
+            Tree routed = side.held ? applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path,
+                                                   now.stages, now.placements, now.cells)
+                                    : applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path, {}, {}, {});
             engine_.timeBase(routed, rootSlew, rootPin, routeTrial);
             const int routedMerge = indexOf(routed, mergeNode), routedLower = indexOf(routed, side.lower);
+            const int routedTop = side.held ? indexOf(routed, now.lower) : routedLower;
 
             // Straight drops between the merge point and the side's root,
             // nearest the root first
             std::vector<int> sites, siteIndex;
             std::vector<Placement> placements;
-            for (int at = routed.nodes[routedLower].parent; at >= 0 && at != routedMerge; at = routed.nodes[at].parent) {
+            for (int at = routed.nodes[routedTop].parent; at >= 0 && at != routedMerge; at = routed.nodes[at].parent) {
                 if (static_cast<int>(sites.size()) >= engine_.rules.maxStages) break;
                 const TreeNode& n = routed.nodes[at];
                 const Node& node = graph.nodes[n.node];
@@ -720,6 +757,14 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                     knob.cap = trialTiming[0].wireCap + trialTiming[0].pinCap - baseCap;
                     found[r].knobs.push_back(knob);
                     found[r].settings.push_back(setting);
+                    if (side.held) {
+                        Setting& kept = found[r].settings.back();
+                        kept.added = static_cast<int>(count);
+                        kept.stages.insert(kept.stages.end(), now.stages.begin(), now.stages.end());
+                        kept.cells.insert(kept.cells.end(), now.cells.begin(), now.cells.end());
+                        kept.placements.insert(kept.placements.end(), now.placements.begin(), now.placements.end());
+                        found[r].knobs.back().stages = static_cast<int>(count);
+                    }
                 }
                 for (auto& placement : own) siteMap.release(placement);
                 }
@@ -732,7 +777,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
             // detour, and a shorter one behind a smaller driver at a higher
             // ratio. The nearest sizes either way are tried.
             int driver = indexOf(routed, now.upper);
-            if (path != now.path && now.upper != mergeNode && driver >= 0 && !routed.nodes[driver].buffer.empty() &&
+            if (!side.held && path != now.path && now.upper != mergeNode && driver >= 0 && !routed.nodes[driver].buffer.empty() &&
                 !routed.nodes[driver].stage) {
                 const TreeNode& n = routed.nodes[driver];
                 const auto at = std::find(sizes.begin(), sizes.end(), n.buffer);
@@ -769,7 +814,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                 repeater = at;
                 break;
             }
-        if (repeater >= 0) {
+        if (repeater >= 0 && !side.held) {
             const TreeNode& n = tree.nodes[repeater];
             Found resized;
             builder_.sites.release(n.placement);
@@ -806,7 +851,8 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                 MergeSide merge = side.merge;
                 merge.knobs.clear();
                 for (size_t k = 0; k < side.settings.size(); ++k)
-                    if ((!plain || side.settings[k].stages.empty()) && (lowRatio || !side.settings[k].lowRatio)) {
+                    if ((!plain || (side.held ? side.settings[k].added == 0 : side.settings[k].stages.empty())) &&
+                        (lowRatio || !side.settings[k].lowRatio)) {
                         merge.knobs.push_back(side.merge.knobs[k]);
                         index.push_back(static_cast<int>(k));
                     }
@@ -834,12 +880,6 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
         };
         // A side of kept sinks keeps its setting where the other side can
         // meet it alone, so that a changed branch moves no kept target.
-        auto keptOnly = [&](const Side& side) {
-            if (keptSinks.empty() || side.sinks.empty()) return false;
-            for (int sink : side.sinks)
-                if (!keptSinks.count(sink)) return false;
-            return true;
-        };
         MergeChoice choice;
         int still = keptOnly(sides[0]) != keptOnly(sides[1]) ? (keptOnly(sides[0]) ? 0 : 1) : -1;
         if (still >= 0) {
@@ -906,7 +946,8 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
         if (setting.path != now.path || setting.stages != now.stages || setting.resized >= 0) changed = true;
         for (size_t i = 1; i + 1 < now.path.size(); ++i) builder_.owner[now.path[i]] = -1;
         for (size_t i = 1; i + 1 < setting.path.size(); ++i) builder_.owner[setting.path[i]] = tree.net;
-        for (size_t j = 0; j < setting.placements.size(); ++j)
+        const size_t fresh = sides[s].held ? static_cast<size_t>(setting.added) : setting.placements.size();
+        for (size_t j = 0; j < fresh; ++j)
             builder_.sites.occupy(setting.placements[j], problem_.buffer(setting.cells[j])->width);
         tree = applySetting(tree, graph, mergeNode, sides[s].lower, setting.upper, setting.lower, setting.path,
                             setting.stages, setting.placements, setting.cells);
