@@ -1029,7 +1029,12 @@ Tree Builder::topology(Trunk& trunk, int netIndex, std::ostream& log, const Bran
         }
         start = repeaterChain.back();
     }
-    std::vector<int> path = start == root ? std::vector<int>{root} : route({start}, {root}, netIndex);
+    std::vector<int> starts = {start};
+    if (branch && repeaterChain.empty())
+        for (int join : branch->joins)
+            if (join != start) starts.push_back(join);
+    std::vector<int> path = start == root ? std::vector<int>{root} : route(starts, {root}, netIndex);
+    if (branch && path.size() > 1) driverNode = path.front();
     for (int n : blocked) owner[n] = -1;
     if (path.empty()) {
         // The tree walls its root off from the driver: join it at the
@@ -1531,6 +1536,8 @@ int Builder::addBranch(Trunk& trunk, int t, int at, const Branch& branch, std::o
     // Tree nodes come parent first, so each new parent is placed already.
     std::vector<int> index(below.nodes.size(), -1);
     index[0] = at;
+    for (size_t i = 0; i < tree.nodes.size(); ++i)
+        if (tree.nodes[i].node == below.nodes[0].node) index[0] = static_cast<int>(i);
     for (size_t i = 1; i < below.nodes.size(); ++i) {
         TreeNode node = below.nodes[i];
         node.parent = index[node.parent];

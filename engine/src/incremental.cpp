@@ -556,6 +556,20 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
             branch.need = kept ? sum / kept : 0;
             branch.lead = lead;
             branch.node = trunk.trees[t].nodes[item->index[entry.first]].node;
+
+            // Kept plain nodes under the branch point's driver
+            const Tree& laidTree = trunk.trees[t];
+            auto driverAbove = [&](int i) {
+                while (i > 0 && laidTree.nodes[i].buffer.empty()) i = laidTree.nodes[i].parent;
+                return i;
+            };
+            const int driver = driverAbove(item->index[entry.first]);
+            for (size_t i = 1; i < laidTree.nodes.size(); ++i) {
+                const TreeNode& n = laidTree.nodes[i];
+                if (!n.buffer.empty() || n.sink >= 0 || n.mux >= 0 || n.children.size() != 1) continue;
+                if (!result.keptNodes.count({net, n.node}) || driverAbove(static_cast<int>(i)) != driver) continue;
+                branch.joins.push_back(n.node);
+            }
             const Node& at = graph.nodes[branch.node];
             log << "incremental: net " << netName << ": " << branch.loads.size() << " loads rebuilt below " << at.x << " "
                 << at.y << ", " << branch.need << " ps behind the kept loads there\n";

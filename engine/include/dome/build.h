@@ -20,6 +20,9 @@ struct Branch {
     double need = 0;
     std::vector<std::string> loads;
     Lead lead = ownLoads;
+    // Other graph nodes of the kept net under the same driver, where the
+    // branch may hang instead when they are nearer
+    std::vector<int> joins;
 };
 
 class Builder {
