@@ -291,6 +291,14 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
         // Down the tree: a node is released with its parent, by a record, or
         // where the new graph, sites or loads no longer carry it
         std::vector<int> laidParent(count, -1);  // nearest ancestor that is not skipped
+        for (bool again = true; again;) {
+        again = false;
+        std::fill(item.released.begin(), item.released.end(), 0);
+        std::fill(item.skipped.begin(), item.skipped.end(), 0);
+        std::fill(item.mapped.begin(), item.mapped.end(), -1);
+        std::fill(item.cause.begin(), item.cause.end(), "");
+        std::fill(item.path.begin(), item.path.end(), std::vector<int>());
+        std::fill(laidParent.begin(), laidParent.end(), -1);
         for (size_t i = 0; i < count; ++i) {
             const TreeNode& n = tree.nodes[i];
             auto release = [&](const std::string& cause) {
@@ -358,7 +366,13 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
                 laidParent[i] = up;
                 item.path[i] = trackPath(item.mapped[up], mapped, n.via);
                 if (item.path[i].empty()) {
-                    release("wire of net " + wireNet + " on " + layer + " crosses a blockage of the problem");
+                    // The whole net goes with its branches, which are laid
+                    // again from the start
+                    const std::string cause = "wire of net " + wireNet + " on " + layer + " crosses a blockage of the problem";
+                    for (int child : tree.nodes[driver].children)
+                        again = seeds.emplace(std::make_pair(static_cast<int>(t), child), cause).second || again;
+                    if (again) break;
+                    release(cause);
                     continue;
                 }
             }
@@ -381,6 +395,8 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
                     continue;
                 }
             }
+        }
+
         }
 
         // Up the tree: a node whose loads are all released goes with them
