@@ -82,6 +82,7 @@ struct Laid {
     bool whole = false;
     std::vector<char> released;     // per base tree node
     std::vector<char> skipped;      // plain nodes that the new graph lacks, left out
+    std::vector<char> relaid;       // released nodes laid again as the base had them
     std::vector<int> mapped;        // graph node in the new problem
     std::vector<std::string> cause;
     std::vector<std::vector<int>> path;  // new graph nodes from the laid parent down, per base node
@@ -272,6 +273,7 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
         const size_t count = tree.nodes.size();
         item.released.assign(count, 0);
         item.skipped.assign(count, 0);
+        item.relaid.assign(count, 0);
         item.mapped.assign(count, -1);
         item.cause.assign(count, "");
         item.path.assign(count, {});
@@ -487,6 +489,114 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
         }
     }
 
+    // A site that a cell record says is taken stays empty, since the new
+    // problem may still list it as free
+    for (auto& seed : seeds) {
+        if (seed.second.compare(0, 5, "cell ") != 0) continue;
+        const TreeNode& n = baseTrunk.trees[seed.first.first].nodes[seed.first.second];
+        const BufferCell* cell = problem.buffer(n.buffer);
+        if (cell) builder.sites.occupy(n.placement, cell->width);
+    }
+
+    // The base's released branches laid again where their track, pins and
+    // sites still fit, a cell whose site is gone at the nearest free one
+    for (auto& item : laid) {
+        if (item.whole || lead != Branch::baseLayout) continue;
+        const Tree& tree = baseTrunk.trees[item.baseTree];
+        const size_t count = tree.nodes.size();
+        const ClockNet& net = problem.nets[item.net];
+        std::vector<int> mapped(count, -1);
+        std::vector<std::vector<int>> paths(count);
+        std::vector<Placement> placements(count);
+        std::vector<char> fits(count, 0);
+        std::set<int> claimed;
+
+        // No wire of a net that a record or a blockage released
+        std::vector<char> obstructed(count, 0);
+        for (auto& seed : seeds)
+            if (seed.first.first == item.baseTree && seed.second.compare(0, 5, "cell ") != 0)
+                obstructed[tree.nodes[seed.first.second].parent] = 1;
+        auto wireDriver = [&](int i) {
+            int driver = tree.nodes[i].parent;
+            while (driver > 0 && tree.nodes[driver].buffer.empty()) driver = tree.nodes[driver].parent;
+            return driver;
+        };
+
+        for (size_t i = 1; i < count; ++i) {
+            const TreeNode& n = tree.nodes[i];
+            if (!item.released[i] || n.mux >= 0 || obstructed[wireDriver(static_cast<int>(i))]) continue;
+            int from = item.released[n.parent] ? (fits[n.parent] ? mapped[n.parent] : -1)
+                                               : (item.index[n.parent] >= 0 ? item.tree.nodes[item.index[n.parent]].node : -1);
+            if (from < 0) continue;
+            if (n.sink >= 0 && std::find(net.loads.begin(), net.loads.end(), baseProblem.sinks[n.sink].name) == net.loads.end())
+                continue;
+            int node = mapNode(n.node);
+            if (node < 0) continue;
+            std::vector<int> path = trackPath(from, node, n.via);
+            bool free = !path.empty();
+            for (size_t j = 1; j < path.size() && free; ++j) free = builder.owner[path[j]] < 0 && !claimed.count(path[j]);
+            if (!free) continue;
+            if (!n.buffer.empty()) {
+                const BufferCell* cell = problem.buffer(n.buffer);
+                if (!cell) continue;
+                placements[i] = n.placement;
+                bool placed = siteFree(n.placement, *cell);
+
+                // The nearest free site whose pins the drop still reaches
+                const Node& at = graph.nodes[node];
+                const double reach = graph.tracks[at.track].vertical ? kDropReach : kDropReach - kDropOffset;
+                for (double shift = 0; !placed && shift < reach - 0.25; shift += 0.25)
+                    for (double side : {-1.0, 1.0})
+                        placed = placed || builder.sites.place(problem, n.buffer, at.x + side * shift, at.rowY, reach - shift,
+                                                               placements[i]);
+                if (!placed) continue;
+                builder.sites.occupy(placements[i], cell->width);
+            }
+            for (size_t j = 1; j < path.size(); ++j) claimed.insert(path[j]);
+            mapped[i] = node;
+            paths[i] = path;
+            fits[i] = 1;
+        }
+
+        // Only what still leads to a load
+        std::vector<char> keep(count, 0);
+        for (size_t i = count; i-- > 1;) {
+            const TreeNode& n = tree.nodes[i];
+            if (!fits[i]) continue;
+            keep[i] = n.sink >= 0;
+            for (int child : n.children) keep[i] = keep[i] || keep[child];
+            if (!keep[i] && !n.buffer.empty()) builder.sites.release(placements[i]);
+        }
+
+        Tree& out = item.tree;
+        for (size_t i = 1; i < count; ++i) {
+            if (!keep[i]) continue;
+            const TreeNode& n = tree.nodes[i];
+            int up = item.index[n.parent];
+            for (size_t j = 1; j < paths[i].size(); ++j) {
+                TreeNode node;
+                if (j + 1 == paths[i].size()) {
+                    node = n;
+                    node.children.clear();
+                    node.placement = placements[i];
+                    node.sink = n.sink >= 0 ? static_cast<int>(problem.sink(baseProblem.sinks[n.sink].name) - problem.sinks.data()) : -1;
+                }
+                node.node = paths[i][j];
+                node.parent = up;
+                node.via = graph.nodes[paths[i][j - 1]].partner == paths[i][j];
+                node.length = node.via ? 0 : graph.distanceAlong(paths[i][j - 1], paths[i][j]);
+                int at = static_cast<int>(out.nodes.size());
+                out.nodes[up].children.push_back(at);
+                out.nodes.push_back(node);
+                builder.owner[node.node] = item.net;
+                result.keptNodes.insert({item.net, node.node});
+                up = at;
+            }
+            item.index[i] = up;
+            item.relaid[i] = 1;
+        }
+    }
+
     // Trees in build order: whole ones built as in a first round, kept ones
     // with a branch to each branch point
     for (int net : builder.order()) {
@@ -522,12 +632,12 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
         for (size_t i = 0; i < tree.nodes.size(); ++i) {
             const TreeNode& n = tree.nodes[i];
             if (n.sink >= 0 || n.mux >= 0) placed.insert(loadName(baseProblem, n));
-            if ((n.sink < 0 && n.mux < 0) || !item->released[i]) continue;
+            if ((n.sink < 0 && n.mux < 0) || !item->released[i] || item->relaid[i]) continue;
             std::string name = loadName(baseProblem, n);
             const ClockNet& clockNet = problem.nets[net];
             if (std::find(clockNet.loads.begin(), clockNet.loads.end(), name) == clockNet.loads.end()) continue;
             int at = n.parent;
-            while (item->released[at] || item->skipped[at]) at = tree.nodes[at].parent;
+            while ((item->released[at] && !item->relaid[at]) || item->skipped[at]) at = tree.nodes[at].parent;
             branches[at].loads.push_back(name);
         }
         // Loads that the base tree did not have join the nearest branch, or
@@ -540,7 +650,7 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
             int best = -1;
             double nearest = 1e18;
             for (size_t i = 0; i < tree.nodes.size(); ++i) {
-                if (item->released[i] || item->skipped[i] || i == 0) continue;
+                if ((item->released[i] && !item->relaid[i]) || item->skipped[i] || i == 0) continue;
                 const TreeNode& n = tree.nodes[i];
                 if (!n.buffer.empty() || n.sink >= 0 || n.mux >= 0) continue;
                 const Node& at = graph.nodes[item->mapped[i]];

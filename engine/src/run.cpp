@@ -736,7 +736,7 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
 // buffers, and leading it as the whole net does kept all 16.
 Attempt* buildIncrementals(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
                            Base& base, const std::vector<ReleaseRecord>& released, std::ostream& log) {
-    for (Branch::Lead lead : {Branch::ownLoads, Branch::netLoads, Branch::branchPoint}) {
+    for (Branch::Lead lead : {Branch::ownLoads, Branch::netLoads, Branch::branchPoint, Branch::baseLayout}) {
         attempts.push_back(std::make_unique<Attempt>());
         attempts.back()->lead = lead;
     }
@@ -746,8 +746,9 @@ Attempt* buildIncrementals(std::vector<std::unique_ptr<Attempt>>& attempts, cons
     // that moves the kept sinks least (by more than 1 ps), then the least
     // spread
     auto name = [](const Attempt& a) {
-        static const char* leads[] = {"own loads", "net loads", "branch point"};
-        return std::string("lead to the ") + leads[a.lead];
+        static const char* leads[] = {"lead to the own loads", "lead to the net loads", "lead to the branch point",
+                                      "base branches laid again"};
+        return std::string(leads[a.lead]);
     };
     auto describe = [](const Attempt& a, std::ostream& out) { out << ", kept sinks moved " << a.moved << " ps"; };
     auto usable = [](const Attempt& a) { return a.spread <= kSkewBar + 1e-9; };

@@ -13,9 +13,11 @@ namespace dome {
 // loads and the delay the kept loads below that node have at the first
 // corner (ps), which the new branch should make up. Each load is first led
 // to a buffer drop towards the middle of the branch's loads, of all the
-// net's loads, or towards the node, by `lead`.
+// net's loads, or towards the node, by `lead`. Under `baseLayout` the base's
+// own branches are laid again first where they still fit, and the loads left
+// over are led as the branch's own.
 struct Branch {
-    enum Lead { ownLoads, netLoads, branchPoint };
+    enum Lead { ownLoads, netLoads, branchPoint, baseLayout };
     int node = -1;
     double need = 0;
     std::vector<std::string> loads;
