@@ -408,6 +408,9 @@ Transfer transferTrunk(const Engine& base, const Trunk& baseTrunk, const std::ma
             if (n.sink >= 0 || n.mux >= 0) continue;
             bool any = false;
             for (int load : loadsBelow(tree, static_cast<int>(i))) any = any || !item.released[load];
+            // The trunk that lays the base's branches again keeps the driver
+            // of a tree whose loads all changed, and lays the tree again
+            if (!any && i == 0 && lead == Branch::baseLayout) continue;
             if (!any) {
                 item.released[i] = 1;
                 item.cause[i] = "serves only released sinks";
