@@ -280,8 +280,8 @@ releases:
 * every sink whose ``sink`` record or insertion tables differ from the base
   problem's, or that the base problem lacks,
 * every kept buffer whose site is not a free site of the new problem,
-* every kept wire or via whose graph nodes the new graph lacks, or whose
-  track a blockage now cuts,
+* every kept wire or via whose graph nodes the new graph lacks, and every
+  kept net with a wire whose track a blockage now cuts,
 * every pin of a clock mux that the new problem places elsewhere.
 
 A released cell or net releases the branch below it, and a node whose loads
@@ -289,27 +289,37 @@ are all released goes with them, so a padding chain over the routers alone is
 rebuilt with the routers. The lowest kept node above a released load is its
 branch point. The released loads below one branch point are built again as one
 subtree, with the pairing, path expansion and buffering of a first round under
-the base's rule set, and led to the branch point over free track. Each load is
-first led to a buffer drop towards the middle of the branch's loads, of all
-the net's loads, or towards the branch point, and the three trunks are built
-side by side. At its root the subtree gets a run of stage sites sized for the
-delay that the kept loads have behind the branch point. A tree with nothing
-kept is built again whole. Kept buffers keep their cells and sites while the
+the base's rule set, and led over free track to the branch point or to any
+other kept node of the net that drives it, whichever the route reaches first.
+Each load is first led to a buffer drop towards the middle of the branch's
+loads, of all the net's loads, or towards the branch point. A fourth trunk
+first lays the released branches again as the base drew them, wherever their
+track, pins and sites still fit. There a cell whose site is gone moves to the
+nearest free site that its drop reaches, a net released by a record or a
+blockage is not laid again, and a tree whose loads all changed keeps its
+driver. The four trunks are built side by side. At its root the subtree gets
+a run of stage sites sized for the delay that the kept loads have behind the
+branch point. A tree with nothing kept is built again whole. The site of a
+cell released by a record stays empty, since the new problem may still list
+it as free. Kept buffers keep their cells and sites while the
 new repeaters are chosen, so a new branch stays on the shared driver unless an
 isolating buffer is lighter.
 
 The kept sinks keep the timer's anchors of the base solution, and the whole
 trunk is timed. The merges that then miss their tolerance, the branch points
 among them, are balanced again as in a retuning round, and a merge that missed
-in the base and has not moved is left as it was. Where one side of a merge
-holds only kept sinks, that side keeps its setting whenever the other side
-alone can meet it, so the rebuilt branch takes up the change. Only where it
-cannot does the search move the kept side, and delay that it adds there goes
-on that side's own wire below the merge, which is the root of the unchanged
-subtree, so the subtree keeps its balance. A ``shift`` record gives the mean
+in the base and has not moved is left as it was, and so is a merge whose sides
+hold kept sinks only. Where one side of a merge holds only kept sinks, that
+side keeps its setting whenever the other side alone can meet it, so the
+rebuilt branch takes up the change. Only where it cannot does the search move
+the kept side, and delay that it adds there goes on that side's own wire below
+the merge, which is the root of the unchanged subtree, so the subtree keeps
+its balance. Every side that holds a kept sink keeps its cells and sites and
+its wire below its first cell, and delay is only added to it, above that
+cell. A ``shift`` record gives the mean
 move of the kept sinks' latency in the engine's own timing, without the
 timer's corrections, per clock, mode and corner where it exceeds 1 ps. Of the
-three trunks, one within the skew bar is preferred, then one within the stop
+four trunks, one within the skew bar is preferred, then one within the stop
 spread, then the one that moves the kept sinks least where they differ by more
 than 1 ps, then the one with the least spread.
 

@@ -1012,7 +1012,7 @@ netlist drop:
    delta sink released u_router_0_1/clk u_router_0_1/clk changed: sink record and insertion tables
    delta cell removed - dome_buf_24 serves only released sinks
    delta net changed dome_net_16 dome_net_16 loads changed, wiring changed
-   incremental cells 29 63 wire 1295.5 3392.1 sinks 4 16
+   incremental cells 40 63 wire 1966.6 3392.1 sinks 4 16
 
 Correction file
 ---------------
@@ -1548,25 +1548,31 @@ and what became of it, for example:
 .. code-block:: text
 
    base trunk of round 0 under rule delay lowratio 2 20 laid on second_tool/problem.txt: 63 cells, worst spread 8.37 ps, trunk 369.92 fF
-   lead to the own loads: worst spread 7.02 ps, trunk 362.701 fF, kept sinks moved 2.83173 ps
-   lead to the net loads: worst spread 11.66 ps, trunk 356.997 fF, kept sinks moved 24.9695 ps
-   lead to the branch point: worst spread 10.91 ps, trunk 360.373 fF, kept sinks moved 19.2076 ps
+   lead to the own loads: worst spread 8.8 ps, trunk 371.719 fF, kept sinks moved 1.91963 ps
+   lead to the net loads: worst spread 23.55 ps, trunk 352.844 fF, kept sinks moved 5.77781 ps
+   lead to the branch point: worst spread 11.26 ps, trunk 360.721 fF, kept sinks moved 3.32249 ps
+   base branches laid again: worst spread 8.8 ps, trunk 371.719 fF, kept sinks moved 1.91963 ps
    lead to the own loads kept
    incremental: net clk_noc: 2 loads rebuilt below 112.656 199.796, 423.412 ps behind the kept loads there
-   incremental trunk: 8 sinks released, 4 branches built again, worst spread 7.02 ps, trunk 362.701 fF
+   incremental trunk: 8 sinks released, 4 branches built again, worst spread 8.8 ps, trunk 371.719 fF
 
 The three ``lead`` lines are the trunks whose rebuilt loads are first led
 towards the middle of their own branch's loads, of all the net's loads, or
-towards the branch point. They are built in threads of their own, like the
-candidates of a first round. The first drop decides much of a branch's
-delay: on ``low_group`` with one pin moved by two M7 pitches, the first lead
-keeps 10 of 16 buffers and moves the kept sinks by 17.6 ps, while the other
-two keep all 16 and move nothing.
+towards the branch point. The fourth lays the released branches again as the
+base drew them where they still fit, and leads the rest as the first does.
+They are built in threads of their own, like the candidates of a first round.
+The first drop decides much of a branch's delay. After the drop every router
+pin has moved, so nothing of the routers' branches fits again and the fourth
+trunk equals the first. Where only insertion changed, or a cell lost its site,
+the fourth trunk keeps the base's layout. On the test problem
+``padded_group`` with the site of ``dome_buf_7`` taken, the led trunks end at
+18 to 22 ps and the fourth at 1.4 ps.
 
 A tree with rebuilt branches is retuned up to five times, as long as a
 retune still keeps new settings, because the new branches move every merge
-above them. On the second arrangement after the drop, one retune left the
-trunk at 12.6 ps and the second brought it to 7.0 ps. A later round reads its
+above them. A side that holds a kept sink only gains delay, above its first
+cell, so on the second arrangement after the drop the first retune brings
+the network clock to 8.2 ps and the second keeps nothing new. A later round reads its
 previous solution's ``anchor`` records as usual. In the first round the kept
 sinks take the base solution's anchors, and the released ones start without. No rebuild is made in an incremental run, and
 the log says ``an incremental run keeps its trunk`` where a retuning round
