@@ -100,7 +100,8 @@ struct Balancer::Side {
     MergeSide merge;
     std::string names;
     std::vector<int> sinks;
-    bool held = false;  // keeps its cells and adds delay only above the first
+    bool held = false;  // keeps its base cells and changes only the wire above the first
+    Setting base;       // a held side's base stages, which stay
 };
 
 Balancer::Balancer(Engine& engine, Builder& builder, Trunk& trunk, const Anchors& anchors)
@@ -513,12 +514,20 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
         frozen = frozen && keptOnly(side);
         if (!side.held) continue;
 
-        // A held side's wire can only grow above its first cell, which is
-        // the root of the sinks it keeps
+        // A held side keeps its base cells and its wire below the first of
+        // them, the root of the sinks it keeps. Stages that this run put
+        // above that cell may go again.
         int top = -1;
         for (int at = indexOf(tree, side.lower); at >= 0 && at != m; at = tree.nodes[at].parent)
-            if (!tree.nodes[at].buffer.empty() || tree.nodes[at].node == side.lower) top = at;
+            if ((!tree.nodes[at].buffer.empty() && baseCells.count(tree.nodes[at].node)) || tree.nodes[at].node == side.lower)
+                top = at;
         Setting& now = present[s];
+        for (size_t j = 0; j < now.stages.size(); ++j)
+            if (baseCells.count(now.stages[j])) {
+                side.base.stages.push_back(now.stages[j]);
+                side.base.cells.push_back(now.cells[j]);
+                side.base.placements.push_back(now.placements[j]);
+            }
         now.upper = mergeNode;
         now.lower = tree.nodes[top].node;
         now.path.clear();
@@ -570,8 +579,8 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
 
     // Stage sites of the present settings are free while the others are tried.
     for (size_t s = 0; s < sides.size(); ++s)
-        if (!sides[s].held)
-            for (auto& placement : present[s].placements) builder_.sites.release(placement);
+        for (size_t j = 0; j < present[s].placements.size(); ++j)
+            if (!sides[s].held || !baseCells.count(present[s].stages[j])) builder_.sites.release(present[s].placements[j]);
 
     // The routes offered to one side are closed to the sides after it, so
     // that no pair of settings puts two wires on one track.
@@ -634,7 +643,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
             // The tree on this route without stages, or with its own on a
             // held side
             Tree routed = side.held ? applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path,
-                                                   now.stages, now.placements, now.cells)
+                                                   side.base.stages, side.base.placements, side.base.cells)
                                     : applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path, {}, {}, {});
             engine_.timeBase(routed, rootSlew, rootPin, routeTrial);
             const int routedMerge = indexOf(routed, mergeNode), routedLower = indexOf(routed, side.lower);
@@ -760,10 +769,11 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                     if (side.held) {
                         Setting& kept = found[r].settings.back();
                         kept.added = static_cast<int>(count);
-                        kept.stages.insert(kept.stages.end(), now.stages.begin(), now.stages.end());
-                        kept.cells.insert(kept.cells.end(), now.cells.begin(), now.cells.end());
-                        kept.placements.insert(kept.placements.end(), now.placements.begin(), now.placements.end());
-                        found[r].knobs.back().stages = static_cast<int>(count);
+                        kept.stages.insert(kept.stages.end(), side.base.stages.begin(), side.base.stages.end());
+                        kept.cells.insert(kept.cells.end(), side.base.cells.begin(), side.base.cells.end());
+                        kept.placements.insert(kept.placements.end(), side.base.placements.begin(), side.base.placements.end());
+                        found[r].knobs.back().stages =
+                            static_cast<int>(count + side.base.stages.size()) - static_cast<int>(now.stages.size());
                     }
                 }
                 for (auto& placement : own) siteMap.release(placement);
@@ -946,9 +956,9 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
         if (setting.path != now.path || setting.stages != now.stages || setting.resized >= 0) changed = true;
         for (size_t i = 1; i + 1 < now.path.size(); ++i) builder_.owner[now.path[i]] = -1;
         for (size_t i = 1; i + 1 < setting.path.size(); ++i) builder_.owner[setting.path[i]] = tree.net;
-        const size_t fresh = sides[s].held ? static_cast<size_t>(setting.added) : setting.placements.size();
-        for (size_t j = 0; j < fresh; ++j)
-            builder_.sites.occupy(setting.placements[j], problem_.buffer(setting.cells[j])->width);
+        for (size_t j = 0; j < setting.placements.size(); ++j)
+            if (!sides[s].held || !baseCells.count(setting.stages[j]))
+                builder_.sites.occupy(setting.placements[j], problem_.buffer(setting.cells[j])->width);
         tree = applySetting(tree, graph, mergeNode, sides[s].lower, setting.upper, setting.lower, setting.path,
                             setting.stages, setting.placements, setting.cells);
         if (setting.resized >= 0) {

@@ -717,6 +717,10 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
     attempt.initial = std::make_unique<Balancer>(engine, builder, trunk, anchors);
     for (size_t s = 0; s < problem.sinks.size(); ++s)
         if (!transfer.releasedSinks.count(problem.sinks[s].name)) attempt.initial->keptSinks.insert(static_cast<int>(s));
+    for (auto& tree : trunk.trees)
+        for (auto& node : tree.nodes)
+            if (!node.buffer.empty() && transfer.keptNodes.count({tree.net, node.node}))
+                attempt.initial->baseCells.insert(node.node);
     for (size_t k = 0; k < attempt.built.size(); ++k) {
         int t = attempt.built[k];
         if (transfer.whole[k]) attempt.initial->balanceTree(t, log);

@@ -73,6 +73,8 @@ public:
     // where only one side holds nothing else, that side keeps its present
     // setting whenever the other side alone can meet it.
     std::set<int> keptSinks;
+    // Graph nodes of the cells that an incremental trunk kept from its base
+    std::set<int> baseCells;
 
 private:
     struct Setting;
