@@ -314,9 +314,9 @@ side keeps its setting whenever the other side alone can meet it, so the
 rebuilt branch takes up the change. Only where it cannot does the search move
 the kept side, and delay that it adds there goes on that side's own wire below
 the merge, which is the root of the unchanged subtree, so the subtree keeps
-its balance. Every side that holds a kept sink keeps its cells and sites and
-its wire below its first cell, and delay is only added to it, above that
-cell. A ``shift`` record gives the mean
+its balance. Every side that holds a kept sink keeps the cells it had in the
+base trunk and its wire below the first of them, so only its wire above that
+cell and the stages that the retune puts there can change. A ``shift`` record gives the mean
 move of the kept sinks' latency in the engine's own timing, without the
 timer's corrections, per clock, mode and corner where it exceeds 1 ps. Of the
 four trunks, one within the skew bar is preferred, then one within the stop

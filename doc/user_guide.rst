@@ -1570,7 +1570,7 @@ the fourth trunk keeps the base's layout. On the test problem
 
 A tree with rebuilt branches is retuned up to five times, as long as a
 retune still keeps new settings, because the new branches move every merge
-above them. A side that holds a kept sink only gains delay, above its first
+above them. A side that holds a kept sink changes only above its first base
 cell, so on the second arrangement after the drop the first retune brings
 the network clock to 8.2 ps and the second keeps nothing new. A later round reads its
 previous solution's ``anchor`` records as usual. In the first round the kept
