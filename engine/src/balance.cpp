@@ -89,6 +89,7 @@ struct Balancer::Setting {
     double detour = 0;
     int resized = -1;  // graph node of a repeater given another size
     bool lowRatio = false;  // stages in the low-ratio cell
+    int added = 0;          // stages ahead of the side's own, on a held side
     std::string resizedCell;
     Placement resizedPlacement;
 };
@@ -99,6 +100,8 @@ struct Balancer::Side {
     MergeSide merge;
     std::string names;
     std::vector<int> sinks;
+    bool held = false;  // keeps its base cells and changes only the wire above the first
+    Setting base;       // a held side's base stages, which stay
 };
 
 Balancer::Balancer(Engine& engine, Builder& builder, Trunk& trunk, const Anchors& anchors)
@@ -497,6 +500,44 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
     }
     if (sides.size() < 2) return false;
 
+    // Held sides in a retune of an incremental trunk
+    auto keptOnly = [&](const Side& side) {
+        if (keptSinks.empty() || side.sinks.empty()) return false;
+        for (int sink : side.sinks)
+            if (!keptSinks.count(sink)) return false;
+        return true;
+    };
+    bool frozen = visit == Visit::retune && !keptSinks.empty();
+    for (size_t s = 0; s < sides.size(); ++s) {
+        Side& side = sides[s];
+        for (int sink : side.sinks) side.held = side.held || (visit == Visit::retune && keptSinks.count(sink));
+        frozen = frozen && keptOnly(side);
+        if (!side.held) continue;
+
+        // A held side keeps its base cells and its wire below the first of
+        // them, the root of the sinks it keeps. Stages that this run put
+        // above that cell may go again.
+        int top = -1;
+        for (int at = indexOf(tree, side.lower); at >= 0 && at != m; at = tree.nodes[at].parent)
+            if ((!tree.nodes[at].buffer.empty() && baseCells.count(tree.nodes[at].node)) || tree.nodes[at].node == side.lower)
+                top = at;
+        Setting& now = present[s];
+        for (size_t j = 0; j < now.stages.size(); ++j)
+            if (baseCells.count(now.stages[j])) {
+                side.base.stages.push_back(now.stages[j]);
+                side.base.cells.push_back(now.cells[j]);
+                side.base.placements.push_back(now.placements[j]);
+            }
+        now.upper = mergeNode;
+        now.lower = tree.nodes[top].node;
+        now.path.clear();
+        for (int i = top; i >= 0; i = tree.nodes[i].parent) {
+            now.path.push_back(tree.nodes[i].node);
+            if (i == m) break;
+        }
+        std::reverse(now.path.begin(), now.path.end());
+    }
+
     // A merge that still meets its tolerance is left alone once the first
     // pass has set it. A retune also leaves a merge whose miss is the one
     // the previous round balanced against, because searching it again on
@@ -521,7 +562,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                     steady = steady && std::fabs(record.choice.residual[k] - prior->second.choice.residual[k]) <= kSteadyMove;
             }
         }
-        if (met || steady || visit == Visit::survey) {
+        if (met || steady || frozen || visit == Visit::survey) {
             records[{t, mergeNode}] = record;
             return false;
         }
@@ -537,8 +578,9 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
     }
 
     // Stage sites of the present settings are free while the others are tried.
-    for (auto& setting : present)
-        for (auto& placement : setting.placements) builder_.sites.release(placement);
+    for (size_t s = 0; s < sides.size(); ++s)
+        for (size_t j = 0; j < present[s].placements.size(); ++j)
+            if (!sides[s].held || !baseCells.count(present[s].stages[j])) builder_.sites.release(present[s].placements[j]);
 
     // The routes offered to one side are closed to the sides after it, so
     // that no pair of settings puts two wires on one track.
@@ -598,16 +640,20 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
             double length = 0;
             for (size_t i = 1; i < path.size(); ++i) length += graph.distanceAlong(path[i - 1], path[i]);
 
-            // The tree on this route without stages
-            Tree routed = applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path, {}, {}, {});
+            // The tree on this route without stages, or with its own on a
+            // held side
+            Tree routed = side.held ? applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path,
+                                                   side.base.stages, side.base.placements, side.base.cells)
+                                    : applySetting(tree, graph, mergeNode, side.lower, now.upper, now.lower, path, {}, {}, {});
             engine_.timeBase(routed, rootSlew, rootPin, routeTrial);
             const int routedMerge = indexOf(routed, mergeNode), routedLower = indexOf(routed, side.lower);
+            const int routedTop = side.held ? indexOf(routed, now.lower) : routedLower;
 
             // Straight drops between the merge point and the side's root,
             // nearest the root first
             std::vector<int> sites, siteIndex;
             std::vector<Placement> placements;
-            for (int at = routed.nodes[routedLower].parent; at >= 0 && at != routedMerge; at = routed.nodes[at].parent) {
+            for (int at = routed.nodes[routedTop].parent; at >= 0 && at != routedMerge; at = routed.nodes[at].parent) {
                 if (static_cast<int>(sites.size()) >= engine_.rules.maxStages) break;
                 const TreeNode& n = routed.nodes[at];
                 const Node& node = graph.nodes[n.node];
@@ -720,6 +766,15 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                     knob.cap = trialTiming[0].wireCap + trialTiming[0].pinCap - baseCap;
                     found[r].knobs.push_back(knob);
                     found[r].settings.push_back(setting);
+                    if (side.held) {
+                        Setting& kept = found[r].settings.back();
+                        kept.added = static_cast<int>(count);
+                        kept.stages.insert(kept.stages.end(), side.base.stages.begin(), side.base.stages.end());
+                        kept.cells.insert(kept.cells.end(), side.base.cells.begin(), side.base.cells.end());
+                        kept.placements.insert(kept.placements.end(), side.base.placements.begin(), side.base.placements.end());
+                        found[r].knobs.back().stages =
+                            static_cast<int>(count + side.base.stages.size()) - static_cast<int>(now.stages.size());
+                    }
                 }
                 for (auto& placement : own) siteMap.release(placement);
                 }
@@ -732,7 +787,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
             // detour, and a shorter one behind a smaller driver at a higher
             // ratio. The nearest sizes either way are tried.
             int driver = indexOf(routed, now.upper);
-            if (path != now.path && now.upper != mergeNode && driver >= 0 && !routed.nodes[driver].buffer.empty() &&
+            if (!side.held && path != now.path && now.upper != mergeNode && driver >= 0 && !routed.nodes[driver].buffer.empty() &&
                 !routed.nodes[driver].stage) {
                 const TreeNode& n = routed.nodes[driver];
                 const auto at = std::find(sizes.begin(), sizes.end(), n.buffer);
@@ -769,7 +824,7 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                 repeater = at;
                 break;
             }
-        if (repeater >= 0) {
+        if (repeater >= 0 && !side.held) {
             const TreeNode& n = tree.nodes[repeater];
             Found resized;
             builder_.sites.release(n.placement);
@@ -806,7 +861,8 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
                 MergeSide merge = side.merge;
                 merge.knobs.clear();
                 for (size_t k = 0; k < side.settings.size(); ++k)
-                    if ((!plain || side.settings[k].stages.empty()) && (lowRatio || !side.settings[k].lowRatio)) {
+                    if ((!plain || (side.held ? side.settings[k].added == 0 : side.settings[k].stages.empty())) &&
+                        (lowRatio || !side.settings[k].lowRatio)) {
                         merge.knobs.push_back(side.merge.knobs[k]);
                         index.push_back(static_cast<int>(k));
                     }
@@ -834,12 +890,6 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
         };
         // A side of kept sinks keeps its setting where the other side can
         // meet it alone, so that a changed branch moves no kept target.
-        auto keptOnly = [&](const Side& side) {
-            if (keptSinks.empty() || side.sinks.empty()) return false;
-            for (int sink : side.sinks)
-                if (!keptSinks.count(sink)) return false;
-            return true;
-        };
         MergeChoice choice;
         int still = keptOnly(sides[0]) != keptOnly(sides[1]) ? (keptOnly(sides[0]) ? 0 : 1) : -1;
         if (still >= 0) {
@@ -907,7 +957,8 @@ bool Balancer::balanceMergeAt(int t, int mergeNode, Visit visit, std::ostream& l
         for (size_t i = 1; i + 1 < now.path.size(); ++i) builder_.owner[now.path[i]] = -1;
         for (size_t i = 1; i + 1 < setting.path.size(); ++i) builder_.owner[setting.path[i]] = tree.net;
         for (size_t j = 0; j < setting.placements.size(); ++j)
-            builder_.sites.occupy(setting.placements[j], problem_.buffer(setting.cells[j])->width);
+            if (!sides[s].held || !baseCells.count(setting.stages[j]))
+                builder_.sites.occupy(setting.placements[j], problem_.buffer(setting.cells[j])->width);
         tree = applySetting(tree, graph, mergeNode, sides[s].lower, setting.upper, setting.lower, setting.path,
                             setting.stages, setting.placements, setting.cells);
         if (setting.resized >= 0) {

@@ -718,6 +718,10 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
     attempt.initial = std::make_unique<Balancer>(engine, builder, trunk, anchors);
     for (size_t s = 0; s < problem.sinks.size(); ++s)
         if (!transfer.releasedSinks.count(problem.sinks[s].name)) attempt.initial->keptSinks.insert(static_cast<int>(s));
+    for (auto& tree : trunk.trees)
+        for (auto& node : tree.nodes)
+            if (!node.buffer.empty() && transfer.keptNodes.count({tree.net, node.node}))
+                attempt.initial->baseCells.insert(node.node);
     for (size_t k = 0; k < attempt.built.size(); ++k) {
         int t = attempt.built[k];
         if (transfer.whole[k]) attempt.initial->balanceTree(t, log);
@@ -737,7 +741,7 @@ void buildIncremental(Attempt& attempt, const Problem& problem, const Models& mo
 // buffers, and leading it as the whole net does kept all 16.
 Attempt* buildIncrementals(std::vector<std::unique_ptr<Attempt>>& attempts, const Problem& problem, const Models& models,
                            Base& base, const std::vector<ReleaseRecord>& released, std::ostream& log) {
-    for (Branch::Lead lead : {Branch::ownLoads, Branch::netLoads, Branch::branchPoint}) {
+    for (Branch::Lead lead : {Branch::ownLoads, Branch::netLoads, Branch::branchPoint, Branch::baseLayout}) {
         attempts.push_back(std::make_unique<Attempt>());
         attempts.back()->lead = lead;
     }
@@ -747,8 +751,9 @@ Attempt* buildIncrementals(std::vector<std::unique_ptr<Attempt>>& attempts, cons
     // that moves the kept sinks least (by more than 1 ps), then the least
     // spread
     auto name = [](const Attempt& a) {
-        static const char* leads[] = {"own loads", "net loads", "branch point"};
-        return std::string("lead to the ") + leads[a.lead];
+        static const char* leads[] = {"lead to the own loads", "lead to the net loads", "lead to the branch point",
+                                      "base branches laid again"};
+        return std::string(leads[a.lead]);
     };
     auto describe = [](const Attempt& a, std::ostream& out) { out << ", kept sinks moved " << a.moved << " ps"; };
     auto usable = [](const Attempt& a) { return a.spread <= kSkewBar + 1e-9; };
