@@ -255,7 +255,7 @@ option                 meaning
                        and rebuild only what the new database releases
                        (`Incremental runs`_)
 ``-help``              print the usage
-``-version``           print the version (``dome-cts 1.0``) and stop
+``-version``           print the version (``dome-cts 2.0``) and stop
 ====================== =========================================================
 
 Note that ``-spread`` sets the front end's stop and the report's misses only.
@@ -645,7 +645,7 @@ Running the engine by hand
        --released released.txt
 
 ``check`` reads and checks the problem, loads the Liberty files it names and
-builds the track graph. ``dome-engine version`` prints ``dome-engine 1.0``. ``solve`` also builds, balances and times the trunk,
+builds the track graph. ``dome-engine version`` prints ``dome-engine 2.0``. ``solve`` also builds, balances and times the trunk,
 checks its shapes and writes the solution.
 
 ========================= ===================================================

@@ -1,6 +1,6 @@
 # dome-cts front end, sourced in openroad
 
-package provide dome_cts 1.0
+package provide dome_cts 2.0
 
 namespace eval dome_cts {
     variable home [file dirname [file normalize [info script]]]

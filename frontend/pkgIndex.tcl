@@ -1,1 +1,1 @@
-package ifneeded dome_cts 1.0 [list source [file join $dir dome_cts.tcl]]
+package ifneeded dome_cts 2.0 [list source [file join $dir dome_cts.tcl]]

@@ -11,7 +11,7 @@
 
 namespace {
 
-const char* kVersion = "1.0";
+const char* kVersion = "2.0";
 
 const char* kUsage =
     "usage: dome-engine solve --problem P --out S [--spef F] [--correction C --previous S1] [--rounds-left N]\n"
