@@ -133,3 +133,99 @@ heavier.
   arrangement at 232.7 fF, but with a trunk input at 47.05 ps against the
   planned 46.8 ps. Every net met the plan after buffering, so the balance let
   it pass; that was not traced.
+
+## Symmetric kind trees and longer detours
+
+The dome path on the second arrangement kept round 1 of the latency
+candidate, and routed and extracted it gave 341.6 fF against the bar of
+307.8 fF, with the routed figure 17 to 19 fF over the engine's summary on
+both arrangements. The engine's round 0 therefore has to come down to about
+289 fF on the second arrangement and 217 fF on the first. The figures below
+are the engine's own round 0 on the problem files of that run, with the
+engine at `b0a933a`; none of the changes was kept.
+
+We first measured where the kept trunks spend their capacitance. The
+balance, not the construction, is the larger share: the trees before
+balance are already under the aims.
+
+| arrangement, kept rule set | trunk before balance | after balance | worst spread |
+|---|---|---|---|
+| second, `latency lowratio 2 20` | 278.7 fF | 322.2 fF | 8.10 ps |
+| first, `wire lowratio 1 20` | 193.6 fF | 222.4 fF | 6.99 ps |
+
+The mux tree on the second arrangement drives four `clk_core` pins in one
+row, 100 um apart, with the mux above the third. The latency candidate grows
+it from the middle, latest load first, so the two western pins join on
+parallel branches of 96 and 145 um and the tree needs a stage and detours to
+balance (613 um of M7 and M8, 7 buffers, 66.4 fF). The pairing candidates
+do worse (650 um, 12 buffers), because each load is led towards the middle
+of the net, the two inner pins pair first, and the outer pins then meet the
+tree on one side each.
+
+### Kinds built by halving
+
+A kind's tree was built by splitting its loads at the median of their
+longer extent, building each half alike, and joining the two roots where
+their estimated delays meet (means and medians). The mux tree then comes
+out as an H over the four pins, 556 um with 7 buffers, 60.1 fF after
+balance at a spread of 0.70 ps, with no stage. The network clock's tree
+did not follow. Its kinds balance well inside, but the join of the
+scratchpads' kind to the routers fails at both corners:
+
+```text
+merge at 202.768 102.516: [u_spm_3/clk_net u_spm_2/clk_net u_spm_1/clk_net u_spm_0/clk_net u_clkmux/B1] 2 stages, -5.12 um detour; [u_router_3_2/clk ... u_router_1_1/clk] 0 stages, 0 um detour; residual slow 10.7728 fast -11.2928 (not met)
+```
+
+The trunk reaches the `clk_net` pins at about 481 ps (slow) and 263 ps
+(fast), and the routers at 401 and 234 ps. The scratchpads need 69 and
+40 ps more than a router, so they are 11 ps late at slow and 11 ps early at
+fast. Without their stages the scratchpads' branch is short and near the
+driver, so the padding it needs has a slow-to-fast ratio near 1.4, where a
+stage gives about 2.0. Stages on both sides cancel, and solving the two
+corners for stages plus a detour of ratio 1.35 leaves about 55 ps at fast
+of detour on the scratchpads' side, or roughly 100 um of wire. The grown
+tree of `b0a933a` reaches the same pins 68 / 36 ps apart, which is close to
+the need, and that is why it balances within 4 ps there.
+
+The second variant halved only the kinds of a net whose loads are all of
+one kind, which is the mux tree. The mux tree improved as above, but the
+network clock's tree, which shares the channel above the scratchpads with
+it, was drawn 230 um longer and the first arrangement's scratchpads found
+no stage sites.
+
+### Longer detours in the balance
+
+The balance offers each side at most eight routes, the shortest at least
+3 um apart, so the longest detour on offer is about 20 to 30 um although
+the reach is 60 um. Keeping four fine options and spreading the other four
+up to 120 um was tried to give the join above the long detour it lacks.
+
+### Figures
+
+Each row is one temporary change. Where one candidate alone was run, its
+own figures are given. The planned slew is 46.8 ps.
+
+| variant | second | first |
+|---|---|---|
+| kinds halved, latency candidate | 305.4 fF, 15.71 ps, slew 47.82 ps | 241.9 fF, 12.97 ps |
+| mux tree halved only, latency candidate | 326.6 fF, 8.53 ps, slew 47.73 ps | 236.5 fF, 108.4 ps |
+| detours spread to 120 um, all candidates | keeps `delay lowratio 2 20` at 366.2 fF, 7.51 ps (latency 335.8 fF, 7.07 ps, slew 47.52 ps) | keeps `delay plain 4 10` at 273.7 fF, 8.07 ps |
+| kinds halved and detours to 120 um, latency candidate | 384.2 fF, 1.54 ps | not run |
+
+The halving reproduces the earlier variant with the kinds joined in halves
+(303.0 fF, 15.75 ps), and the longer detours meet the spread only by adding
+about 100 fF of wire. Both confirm that the two-corner balance of the
+scratchpads against the routers is what costs wire, and that it is set by
+the construction: a kind whose branch has a higher slow-to-fast ratio than
+the routers' needs padding of a lower ratio than a stage gives.
+
+### Open
+
+- A construction that estimates each kind's arrival at both corners and
+  joins it where the padding it still needs has a ratio that stages and a
+  short detour can give was not written.
+- The halved mux tree would save about 6 fF on the second arrangement if
+  the network clock's tree beside it were kept as it is. Keeping the mux
+  tree off the tracks that the scratchpads' kind uses was not tried.
+- None of the variants was run through the timer loop or routed, and the
+  suites were not run on them, because none was kept.
