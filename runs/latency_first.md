@@ -145,13 +145,26 @@ are the engine's own round 0 on the problem files of that run, with the
 engine at `b0a933a`; none of the changes was kept.
 
 We first measured where the kept trunks spend their capacitance. The
-balance, not the construction, is the larger share: the trees before
-balance are already under the aims.
+excess over the aims lies in the balance, because the trees before the
+network clock's balance are already under them. A temporary survey before
+and after each tree's balance gave the network clock's tree apart from the
+mux trees below it:
 
-| arrangement, kept rule set | trunk before balance | after balance | worst spread |
-|---|---|---|---|
-| second, `latency lowratio 2 20` | 278.7 fF | 322.2 fF | 8.10 ps |
-| first, `wire lowratio 1 20` | 193.6 fF | 222.4 fF | 6.99 ps |
+| arrangement, kept rule set | whole trunk before / after the `clk_noc` balance | `clk_noc` wire | `clk_noc` pins | worst spread |
+|---|---|---|---|---|
+| second, `latency lowratio 2 20` | 278.7 / 322.2 fF | 179.5 / 199.6 fF | 15.6 / 39.0 fF (26 stages, 18.4 fF) | 8.10 ps |
+| first, `wire lowratio 1 20` | 193.6 / 222.4 fF | 128.4 / 141.4 fF | 11.3 / 27.0 fF (19 stages, 12.9 fF) | 6.99 ps |
+
+The rest of the pins is repeaters resized by the balance. On the second
+arrangement 25 of the 52 cells that the balance sets are `BUFx8`, the
+low-ratio stage cell (0.80 fF against 0.51 fF for `BUFx2`). Most of the
+stages pad the routers nearest the middle of their own kind's tree to the
+farthest ones, which the latency candidate reaches first:
+
+```text
+merge at 206.864 199.796: [u_router_1_2/clk u_router_1_1/clk u_router_0_2/clk u_router_0_1/clk u_router_2_1/clk] 0 stages, 0 um detour; [u_router_2_2/clk] 6 stages, -15.36 um detour; residual slow -5.46744 fast 3.01973 (not met)
+merge at 204.816 199.796: [u_router_2_1/clk] 5 stages, 0 um detour; [u_router_1_2/clk u_router_1_1/clk u_router_0_2/clk u_router_0_1/clk] 0 stages, -5.12 um detour; residual slow 1.63074 fast -1.24665 (not met)
+```
 
 The mux tree on the second arrangement drives four `clk_core` pins in one
 row, 100 um apart, with the mux above the third. The latency candidate grows
@@ -177,15 +190,16 @@ merge at 202.768 102.516: [u_spm_3/clk_net u_spm_2/clk_net u_spm_1/clk_net u_spm
 ```
 
 The trunk reaches the `clk_net` pins at about 481 ps (slow) and 263 ps
-(fast), and the routers at 401 and 234 ps. The scratchpads need 69 and
-40 ps more than a router, so they are 11 ps late at slow and 11 ps early at
-fast. Without their stages the scratchpads' branch is short and near the
-driver, so the padding it needs has a slow-to-fast ratio near 1.4, where a
-stage gives about 2.0. Stages on both sides cancel, and solving the two
-corners for stages plus a detour of ratio 1.35 leaves about 55 ps at fast
-of detour on the scratchpads' side, or roughly 100 um of wire. The grown
-tree of `b0a933a` reaches the same pins 68 / 36 ps apart, which is close to
-the need, and that is why it balances within 4 ps there.
+(fast), and the routers at 401 and 234 ps. The scratchpads have 69 and
+41 ps less insertion than a router, so their pins are 11 ps late at slow and
+11 ps early at fast. Stages on both sides of the join cancel, and every
+stage adds about twice as much at slow as at fast, so the join needs delay
+of a lower slow-to-fast ratio on the scratchpads' side. Only a long detour
+gives that, and the balance offers detours of about 20 to 30 um there. The
+grown tree of `b0a933a` reaches the same pins 68 / 36 ps after the routers,
+close to the 69 / 41 ps they need, because its routers carry the stages
+shown above. Those stages cost pins, but they also raise the routers'
+slow-to-fast ratio to that of the scratchpads' padded branch.
 
 The second variant halved only the kinds of a net whose loads are all of
 one kind, which is the mux tree. The mux tree improved as above, but the
@@ -197,8 +211,9 @@ no stage sites.
 
 The balance offers each side at most eight routes, the shortest at least
 3 um apart, so the longest detour on offer is about 20 to 30 um although
-the reach is 60 um. Keeping four fine options and spreading the other four
-up to 120 um was tried to give the join above the long detour it lacks.
+the reach is 60 um. Two ways of offering longer ones were tried: four fine
+options and four spread up to 120 um at every merge, and the same offered
+only at a merge that the usual options leave off, in a second search.
 
 ### Figures
 
@@ -211,19 +226,25 @@ own figures are given. The planned slew is 46.8 ps.
 | mux tree halved only, latency candidate | 326.6 fF, 8.53 ps, slew 47.73 ps | 236.5 fF, 108.4 ps |
 | detours spread to 120 um, all candidates | keeps `delay lowratio 2 20` at 366.2 fF, 7.51 ps (latency 335.8 fF, 7.07 ps, slew 47.52 ps) | keeps `delay plain 4 10` at 273.7 fF, 8.07 ps |
 | kinds halved and detours to 120 um, latency candidate | 384.2 fF, 1.54 ps | not run |
+| detours to 120 um only where a merge is not met, all candidates | keeps the latency candidate at 352.6 fF, 5.72 ps | keeps `wire lowratio 2 20` at 241.7 fF, 5.65 ps |
+| same, with the kinds halved | keeps `delay lowratio 2 20` at 375.2 fF, 6.99 ps (latency 315.3 fF, 13.51 ps, slew 47.82 ps) | keeps `wire lowratio 2 20` at 241.7 fF, 5.65 ps (latency 251.4 fF, 9.95 ps) |
 
 The halving reproduces the earlier variant with the kinds joined in halves
-(303.0 fF, 15.75 ps), and the longer detours meet the spread only by adding
-about 100 fF of wire. Both confirm that the two-corner balance of the
-scratchpads against the routers is what costs wire, and that it is set by
-the construction: a kind whose branch has a higher slow-to-fast ratio than
-the routers' needs padding of a lower ratio than a stage gives.
+(303.0 fF, 15.75 ps). Longer detours offered only where a merge is not met
+lower the kept spread on both arrangements (5.72 and 5.65 ps), but with 30
+and 19 fF more trunk, and the halved kinds reach 1.54 ps only with about
+80 fF more. The two-corner balance of the scratchpads against the routers is set by
+the construction, because the slow-to-fast ratio of each kind's branch
+follows from its wire and repeaters and is already fixed when the balance
+starts.
 
 ### Open
 
-- A construction that estimates each kind's arrival at both corners and
-  joins it where the padding it still needs has a ratio that stages and a
-  short detour can give was not written.
+- A construction that estimates each kind's arrival at both corners, so
+  that the kinds' branches come out with like slow-to-fast ratios and the
+  routers' kind need not be padded from within, was not written. The
+  construction alone is under both aims (278.7 and 193.6 fF), so this is
+  where the next attempt should go.
 - The halved mux tree would save about 6 fF on the second arrangement if
   the network clock's tree beside it were kept as it is. Keeping the mux
   tree off the tracks that the scratchpads' kind uses was not tried.
