@@ -203,9 +203,11 @@ slow-to-fast ratio to that of the scratchpads' padded branch.
 
 The second variant halved only the kinds of a net whose loads are all of
 one kind, which is the mux tree. The mux tree improved as above, but the
-network clock's tree, which shares the channel above the scratchpads with
-it, was drawn 230 um longer and the first arrangement's scratchpads found
-no stage sites.
+network clock's tree was drawn 230 um longer. Its drafted delay per um rose
+from 0.77 to 0.84 ps, and with it the routers' own tree changed:
+`u_router_2_1` and `u_router_2_2` joined over 142 and 147 um of wire
+instead of over 53 and 48 um with seven stage sites each. On the first
+arrangement the scratchpads' kind found no run of stage sites.
 
 ### Longer detours in the balance
 
