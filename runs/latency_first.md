@@ -217,6 +217,24 @@ the reach is 60 um. Two ways of offering longer ones were tried: four fine
 options and four spread up to 120 um at every merge, and the same offered
 only at a merge that the usual options leave off, in a second search.
 
+### Both corners in the construction
+
+The latency construction estimates every arrival at the first corner only.
+A third variant carried the second corner along: each load's latency behind
+it at both corners, and the drafted delay per um at both. A join then cost,
+besides its wire and padding, about 6.8 um for every ps that the stages of
+its padding would leave at the second corner (the detour of ratio 1.35 that
+the balance would need against stages of ratio 2.0). Inside the kinds this
+drew the routers nearest the middle of their tree over 142 to 147 um of
+wire instead of padding them, and the network clock's tree came to
+337.1 fF before balance on the second arrangement. Between the kinds alone
+the joins did not move, because no join point gives the scratchpads a
+better ratio:
+
+```text
+net clk_noc: u_spm_3/clk_net and 3 more joins at 202.768 102.516 over 74.24 um, 172.868 ps early at the first corner, 99.5145 at the second
+```
+
 ### Figures
 
 Each row is one temporary change. Where one candidate alone was run, its
@@ -230,6 +248,8 @@ own figures are given. The planned slew is 46.8 ps.
 | kinds halved and detours to 120 um, latency candidate | 384.2 fF, 1.54 ps | not run |
 | detours to 120 um only where a merge is not met, all candidates | keeps the latency candidate at 352.6 fF, 5.72 ps | keeps `wire lowratio 2 20` at 241.7 fF, 5.65 ps |
 | same, with the kinds halved | keeps `delay lowratio 2 20` at 375.2 fF, 6.99 ps (latency 315.3 fF, 13.51 ps, slew 47.82 ps) | keeps `wire lowratio 2 20` at 241.7 fF, 5.65 ps (latency 251.4 fF, 9.95 ps) |
+| both corners in the latency construction, inside and between kinds | keeps `delay lowratio 2 20` (latency 364.2 fF, 43.66 ps, slew 50.17 ps) | keeps the latency candidate at 251.0 fF, 3.91 ps |
+| same, between kinds only, latency candidate | 326.2 fF, 8.06 ps | 255.1 fF, 15.54 ps |
 
 The halving reproduces the earlier variant with the kinds joined in halves
 (303.0 fF, 15.75 ps). Longer detours offered only where a merge is not met
@@ -238,15 +258,20 @@ and 19 fF more trunk, and the halved kinds reach 1.54 ps only with about
 80 fF more. The two-corner balance of the scratchpads against the routers is set by
 the construction, because the slow-to-fast ratio of each kind's branch
 follows from its wire and repeaters and is already fixed when the balance
-starts.
+starts. With both corners in the construction the first arrangement's
+latency candidate met the 4 ps stop spread in round 0 for the first time
+(3.91 ps), but at 251.0 fF, and since a candidate within the stop spread is
+preferred, it would replace the 222.4 fF trunk. The weight of 6.8 um per ps
+overstates what the balance pays, because the balance mostly leaves such a
+miss as residual spread rather than buying it back with wire.
 
 ### Open
 
-- A construction that estimates each kind's arrival at both corners, so
-  that the kinds' branches come out with like slow-to-fast ratios and the
-  routers' kind need not be padded from within, was not written. The
-  construction alone is under both aims (278.7 and 193.6 fF), so this is
-  where the next attempt should go.
+- The construction alone is under both aims (278.7 and 193.6 fF), so the
+  next attempt belongs there: branches of like slow-to-fast ratio at every
+  join, at less wire than the weight above bought. The scratchpads' join
+  on the second arrangement needs that ratio from wire that no join point
+  gives, so it may have to be paid once as a planned detour.
 - The halved mux tree would save about 6 fF on the second arrangement if
   the network clock's tree beside it were kept as it is. Keeping the mux
   tree off the tracks that the scratchpads' kind uses was not tried.
