@@ -155,8 +155,12 @@ mux trees below it:
 | second, `latency lowratio 2 20` | 278.7 / 322.2 fF | 179.5 / 199.6 fF | 15.6 / 39.0 fF (26 stages, 18.4 fF) | 8.10 ps |
 | first, `wire lowratio 1 20` | 193.6 / 222.4 fF | 128.4 / 141.4 fF | 11.3 / 27.0 fF (19 stages, 12.9 fF) | 6.99 ps |
 
-The rest of the pins is repeaters resized by the balance. On the second
-arrangement 25 of the 52 cells that the balance sets are `BUFx8`, the
+The rest of the pins is repeaters resized by the balance. The stages are
+the padding that the construction plans, so what the two-corner balance
+adds beyond them is the detours and the resized repeaters: 25.1 fF on the
+second arrangement (20.1 fF wire, 5.0 fF pins) and 15.9 fF on the first
+(13.0 and 2.9 fF). On the second arrangement 25 of the 52 cells in the knob
+records are `BUFx8`, the
 low-ratio stage cell (0.80 fF against 0.51 fF for `BUFx2`). Most of the
 stages pad the routers nearest the middle of their own kind's tree to the
 farthest ones, which the latency candidate reaches first:
