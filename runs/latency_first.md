@@ -133,3 +133,151 @@ heavier.
   arrangement at 232.7 fF, but with a trunk input at 47.05 ps against the
   planned 46.8 ps. Every net met the plan after buffering, so the balance let
   it pass; that was not traced.
+
+## Symmetric kind trees and longer detours
+
+The dome path on the second arrangement kept round 1 of the latency
+candidate, and routed and extracted it gave 341.6 fF against the bar of
+307.8 fF, with the routed figure 17 to 19 fF over the engine's summary on
+both arrangements. The engine's round 0 therefore has to come down to about
+289 fF on the second arrangement and 217 fF on the first. The figures below
+are the engine's own round 0 on the problem files of that run, with the
+engine at `b0a933a`; none of the changes was kept.
+
+We first measured where the kept trunks spend their capacitance. The
+excess over the aims lies in the balance, because the trees before the
+network clock's balance are already under them. A temporary survey before
+and after each tree's balance gave the network clock's tree apart from the
+mux trees below it:
+
+| arrangement, kept rule set | whole trunk before / after the `clk_noc` balance | `clk_noc` wire | `clk_noc` pins | worst spread |
+|---|---|---|---|---|
+| second, `latency lowratio 2 20` | 278.7 / 322.2 fF | 179.5 / 199.6 fF | 15.6 / 39.0 fF (26 stages, 18.4 fF) | 8.10 ps |
+| first, `wire lowratio 1 20` | 193.6 / 222.4 fF | 128.4 / 141.4 fF | 11.3 / 27.0 fF (19 stages, 12.9 fF) | 6.99 ps |
+
+The rest of the pins is repeaters resized by the balance. The stages are
+the padding that the construction plans, so what the two-corner balance
+adds beyond them is the detours and the resized repeaters: 25.1 fF on the
+second arrangement (20.1 fF wire, 5.0 fF pins) and 15.9 fF on the first
+(13.0 and 2.9 fF). On the second arrangement 25 of the 52 cells in the knob
+records are `BUFx8`, the
+low-ratio stage cell (0.80 fF against 0.51 fF for `BUFx2`). Most of the
+stages pad the routers nearest the middle of their own kind's tree to the
+farthest ones, which the latency candidate reaches first:
+
+```text
+merge at 206.864 199.796: [u_router_1_2/clk u_router_1_1/clk u_router_0_2/clk u_router_0_1/clk u_router_2_1/clk] 0 stages, 0 um detour; [u_router_2_2/clk] 6 stages, -15.36 um detour; residual slow -5.46744 fast 3.01973 (not met)
+merge at 204.816 199.796: [u_router_2_1/clk] 5 stages, 0 um detour; [u_router_1_2/clk u_router_1_1/clk u_router_0_2/clk u_router_0_1/clk] 0 stages, -5.12 um detour; residual slow 1.63074 fast -1.24665 (not met)
+```
+
+The mux tree on the second arrangement drives four `clk_core` pins in one
+row, 100 um apart, with the mux above the third. The latency candidate grows
+it from the middle, latest load first, so the two western pins join on
+parallel branches of 96 and 145 um and the tree needs a stage and detours to
+balance (613 um of M7 and M8, 7 buffers, 66.4 fF). The pairing candidates
+do worse (650 um, 12 buffers), because each load is led towards the middle
+of the net, the two inner pins pair first, and the outer pins then meet the
+tree on one side each.
+
+### Kinds built by halving
+
+A kind's tree was built by splitting its loads at the median of their
+longer extent, building each half alike, and joining the two roots where
+their estimated delays meet (means and medians). The mux tree then comes
+out as an H over the four pins, 556 um with 7 buffers, 60.1 fF after
+balance at a spread of 0.70 ps, with no stage. The network clock's tree
+did not follow. Its kinds balance well inside, but the join of the
+scratchpads' kind to the routers fails at both corners:
+
+```text
+merge at 202.768 102.516: [u_spm_3/clk_net u_spm_2/clk_net u_spm_1/clk_net u_spm_0/clk_net u_clkmux/B1] 2 stages, -5.12 um detour; [u_router_3_2/clk ... u_router_1_1/clk] 0 stages, 0 um detour; residual slow 10.7728 fast -11.2928 (not met)
+```
+
+The trunk reaches the `clk_net` pins at about 481 ps (slow) and 263 ps
+(fast), and the routers at 401 and 234 ps. The scratchpads have 69 and
+41 ps less insertion than a router, so their pins are 11 ps late at slow and
+11 ps early at fast. Stages on both sides of the join cancel, and every
+stage adds about twice as much at slow as at fast, so the join needs delay
+of a lower slow-to-fast ratio on the scratchpads' side. Only a long detour
+gives that, and the balance offers detours of about 20 to 30 um there. The
+grown tree of `b0a933a` reaches the same pins 68 / 36 ps after the routers,
+close to the 69 / 41 ps they need, because its routers carry the stages
+shown above. Those stages cost pins, but they also raise the routers'
+slow-to-fast ratio to that of the scratchpads' padded branch.
+
+The second variant halved only the kinds of a net whose loads are all of
+one kind, which is the mux tree. The mux tree improved as above, but the
+network clock's tree was drawn 230 um longer. Its drafted delay per um rose
+from 0.77 to 0.84 ps, and with it the routers' own tree changed:
+`u_router_2_1` and `u_router_2_2` joined over 142 and 147 um of wire
+instead of over 53 and 48 um with seven stage sites each. On the first
+arrangement the scratchpads' kind found no run of stage sites.
+
+### Longer detours in the balance
+
+The balance offers each side at most eight routes, the shortest at least
+3 um apart, so the longest detour on offer is about 20 to 30 um although
+the reach is 60 um. Two ways of offering longer ones were tried: four fine
+options and four spread up to 120 um at every merge, and the same offered
+only at a merge that the usual options leave off, in a second search.
+
+### Both corners in the construction
+
+The latency construction estimates every arrival at the first corner only.
+A third variant carried the second corner along: each load's latency behind
+it at both corners, and the drafted delay per um at both. A join then cost,
+besides its wire and padding, about 6.8 um for every ps that the stages of
+its padding would leave at the second corner (the detour of ratio 1.35 that
+the balance would need against stages of ratio 2.0). Inside the kinds this
+drew the routers nearest the middle of their tree over 142 to 147 um of
+wire instead of padding them, and the network clock's tree came to
+337.1 fF before balance on the second arrangement. Between the kinds alone
+the joins did not move, because no join point gives the scratchpads a
+better ratio:
+
+```text
+net clk_noc: u_spm_3/clk_net and 3 more joins at 202.768 102.516 over 74.24 um, 172.868 ps early at the first corner, 99.5145 at the second
+```
+
+### Figures
+
+Each row is one temporary change. Where one candidate alone was run, its
+own figures are given. The planned slew is 46.8 ps.
+
+| variant | second | first |
+|---|---|---|
+| kinds halved, latency candidate | 305.4 fF, 15.71 ps, slew 47.82 ps | 241.9 fF, 12.97 ps |
+| mux tree halved only, latency candidate | 326.6 fF, 8.53 ps, slew 47.73 ps | 236.5 fF, 108.4 ps |
+| detours spread to 120 um, all candidates | keeps `delay lowratio 2 20` at 366.2 fF, 7.51 ps (latency 335.8 fF, 7.07 ps, slew 47.52 ps) | keeps `delay plain 4 10` at 273.7 fF, 8.07 ps |
+| kinds halved and detours to 120 um, latency candidate | 384.2 fF, 1.54 ps | not run |
+| detours to 120 um only where a merge is not met, all candidates | keeps the latency candidate at 352.6 fF, 5.72 ps | keeps `wire lowratio 2 20` at 241.7 fF, 5.65 ps |
+| same, with the kinds halved | keeps `delay lowratio 2 20` at 375.2 fF, 6.99 ps (latency 315.3 fF, 13.51 ps, slew 47.82 ps) | keeps `wire lowratio 2 20` at 241.7 fF, 5.65 ps (latency 251.4 fF, 9.95 ps) |
+| both corners in the latency construction, inside and between kinds | keeps `delay lowratio 2 20` (latency 364.2 fF, 43.66 ps, slew 50.17 ps) | keeps the latency candidate at 251.0 fF, 3.91 ps |
+| same, between kinds only, latency candidate | 326.2 fF, 8.06 ps | 255.1 fF, 15.54 ps |
+
+The halving reproduces the earlier variant with the kinds joined in halves
+(303.0 fF, 15.75 ps). Longer detours offered only where a merge is not met
+lower the kept spread on both arrangements (5.72 and 5.65 ps), but with 30
+and 19 fF more trunk, and the halved kinds reach 1.54 ps only with about
+80 fF more. The two-corner balance of the scratchpads against the routers is set by
+the construction, because the slow-to-fast ratio of each kind's branch
+follows from its wire and repeaters and is already fixed when the balance
+starts. With both corners in the construction the first arrangement's
+latency candidate met the 4 ps stop spread in round 0 for the first time
+(3.91 ps), but at 251.0 fF, and since a candidate within the stop spread is
+preferred, it would replace the 222.4 fF trunk. The weight of 6.8 um per ps
+overstates what the balance pays, because the balance mostly leaves such a
+miss as residual spread rather than buying it back with wire.
+
+### Open
+
+- The construction alone is under both aims (278.7 and 193.6 fF), so the
+  next attempt belongs there: branches of like slow-to-fast ratio at every
+  join, at less wire than the weight above bought. The scratchpads' join
+  on the second arrangement needs that ratio from wire that no join point
+  gives, so it may have to be paid once as a planned detour.
+- The halved mux tree would save about 6 fF on the second arrangement if
+  the network clock's tree beside it were kept as it is. Keeping the mux
+  tree off the tracks that the scratchpads' kind uses was not tried.
+- None of the variants was run through the timer loop or routed, and the
+  suites were not run on them, because none was kept.
