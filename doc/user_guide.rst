@@ -1121,9 +1121,12 @@ The ``knob`` and ``knobcell`` records hold every merge side of the trunk.
 The next round builds the trunk of the ``rule`` record without any
 correction, which always gives the same topology, lays each side down as
 recorded and checks that the result gives the ``predict`` records back within
-0.02 ps. The graph node numbers are valid only for the problem file and engine
-that wrote them, and a previous solution whose knobs do not fit its trunk
-stops the engine with status 2.
+0.02 ps. A round therefore predicts with its anchors as their records give
+them back, rounded to 0.001 ps and the gain to three places. A gain carried
+to more places once put a pin that its round had moved by 62 ps 0.03 ps off
+in the next round. The graph node numbers are valid only for the problem file
+and engine that wrote them, and a previous solution whose knobs do not fit its
+trunk stops the engine with status 2.
 
 The front end reads every record above except ``anchor``, ``inslew``,
 ``knob`` and ``knobcell``, and logs the ``rule`` and the ``retune`` count or

@@ -292,6 +292,18 @@ struct Attempt {
     Balancer& balancer() { return retune ? *retune : again ? *again : *initial; }
 };
 
+// An anchor as its record gives it back to the next round. A round predicts
+// with the rounded figures, because a gain off by 0.0005 moved a pin retuned
+// by 60 ps over the 0.02 ps that the next round's replay allows.
+Anchor asWritten(Anchor anchor) {
+    for (double* value : {&anchor.model, &anchor.measured, &anchor.gain}) {
+        std::ostringstream text;
+        text << std::fixed << std::setprecision(3) << *value;
+        *value = std::stod(text.str());
+    }
+    return anchor;
+}
+
 // Timing of the kept trunk: model latencies, corrected predictions, spread
 // and capacitance
 void evaluateAttempt(Attempt& attempt, const Problem& problem, const Anchors& anchors) {
@@ -892,7 +904,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
                 if (std::fabs(moved) > 2.0)
                     anchor.gain = std::min(2.0, std::max(0.5, (anchor.measured - old->second.measured) / moved));
             }
-            anchors[entry.first] = anchor;
+            anchors[entry.first] = asWritten(anchor);
         }
 
         // Retune the merges that miss under the corrected anchors
@@ -972,6 +984,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
                 anchor.model = model->second.rise;
                 anchor.measured = predicted->second.rise;
             }
+            anchor = asWritten(anchor);
         }
         std::ostringstream record;
         record << "anchor " << problem.sinks[std::get<0>(entry.first)].name << " " << std::get<1>(entry.first) << " "

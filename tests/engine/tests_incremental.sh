@@ -166,6 +166,57 @@ test_incremental_changed_view() {
     [[ -z $why ]]
 }
 
+# Rounds after the first lay the previous round's knobs on the incremental
+# trunk. The base is a retuned round, so the kept sinks start with its
+# anchors, and the stand-in timer moves u_left/ck by 45 ps and back, which
+# moves the retuned pins by tens of ps and gives them gains of their own.
+# Each round's predictions must follow from its anchor records and the next
+# round's model within the rounding of the files (0.006 ps), because the next
+# round allows 0.02 ps and a gain carried to more digits than its record
+# left 0.023 ps here.
+add_test incremental incremental_loop_lays_knobs
+test_incremental_loop_lays_knobs() {
+    local dir=$scratch/incremental/loop_lays_knobs round deltas output
+    incremental_base shared_driver_a || return 1
+    rm -rf "$dir"
+    mkdir -p "$dir/base" "$dir/round0"
+    cp "$base/problem.txt" "$dir/base/problem.txt"
+    tclsh "$checker" correction "$base/solution.txt" 1 "$dir/base/correction.txt" \
+        u_left/ck:func:slow:3.0 u_right/ck:func:fast:-1.7 || { note "no base correction written"; return 1; }
+    solve_file "$dir/base" --correction "$dir/base/correction.txt" --previous "$base/solution.txt" || return 1
+    render shared_driver_b "$dir/round0/problem.txt" || return 1
+    local options=(--base-problem "$dir/base/problem.txt" --base "$dir/base/solution.txt")
+    solve_file "$dir/round0" "${options[@]}" || return 1
+    for round in 1 2 3; do
+        case $round in
+            1) deltas="u_left/ck:func:slow:45 u_left/ck:func:fast:22.3" ;;
+            *) deltas="u_left/ck:func:slow:-45 u_right/ck:func:slow:0.7 u_next/ck:func:fast:0.7" ;;
+        esac
+        mkdir -p "$dir/round$round"
+        cp "$dir/round0/problem.txt" "$dir/round$round/problem.txt"
+        tclsh "$checker" correction "$dir/round$((round - 1))/solution.txt" $round "$dir/correction$round.txt" $deltas ||
+            { note "no correction for round $round"; return 1; }
+        solve_file "$dir/round$round" "${options[@]}" --correction "$dir/correction$round.txt" \
+            --previous "$dir/round$((round - 1))/solution.txt" || { note "in round $round"; return 1; }
+        grep -q "^round $round keeps the trunk" "$dir/round$round/engine.log" ||
+            note "round $round: the log does not say that it kept the previous trunk"
+        output=$(awk -v round=$((round - 1)) '
+            FNR == 1 { file++ }
+            $1 == "predict" && file == 1 { predicted[$2 " " $3 " " $4] = $5 }
+            $1 == "anchor" && file == 1 { model[$2 " " $3 " " $4] = $5; measured[$2 " " $3 " " $4] = $6; gain[$2 " " $3 " " $4] = $7 }
+            $1 == "anchor" && file == 2 { later[$2 " " $3 " " $4] = $5 }
+            END {
+                for (key in predicted) {
+                    if (!(key in model) || !(key in later)) continue
+                    off = measured[key] + gain[key] * (later[key] - model[key]) - predicted[key]
+                    if (off > 0.006 || off < -0.006) { printf "round %d: %s predicted %s, its anchors give %.4f\n", round, key, predicted[key], predicted[key] + off; exit }
+                }
+            }' "$dir/round$((round - 1))/solution.txt" "$dir/round$round/solution.txt")
+        [[ -z $output ]] || note "$output"
+    done
+    [[ -z $why ]]
+}
+
 # Nothing changed: the base trunk comes back as it was, also with an empty
 # list of released records
 add_test incremental incremental_unchanged
