@@ -1135,6 +1135,14 @@ named once in the log, and other text, a wrong header or wrong units stops
 the run.
 
 A ``predict`` latency is corrected by the sink's ``anchor`` where there is one.
+The gain scales the move of the whole latency from the clock port. The balance
+times a mux tree from its mux input, so it adds the latency ahead of the mux
+before the gain applies. Without that, two pins of one mux tree whose gains
+differ were set apart by the difference of their gains times the latency
+ahead of the mux. After the netlist drop of the second arrangement, the first
+retune then left the scratchpad clock's four core pins 47 ps apart in the
+engine's own prediction, where the timer had them within 2 ps.
+
 The engine reads its previous solution back in the next round, so the front
 end must pass the solution file through unchanged. The summary's wire
 capacitance is the sum of the SPEF's net capacitances, stubs included.

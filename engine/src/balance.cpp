@@ -154,6 +154,15 @@ void Balancer::timeTree(int t, const Tree& tree, std::vector<TreeTiming>& timing
 double Balancer::loadLatency(int t, const TreeNode& node, int corner, double arrival, double slew) const {
     if (node.sink >= 0) {
         double model = arrival + engine_.models.insertion[corner][node.sink].delay(slew, true);
+        // A mux tree is timed from its mux input, and its anchors hold the
+        // whole latency from the port. The gain then applies to the whole
+        // model, else two sinks of unequal gain differ by their gains times
+        // the latency ahead of the mux.
+        auto ahead = ahead_.find({t, node.sink});
+        if (ahead != ahead_.end()) {
+            double before = ahead->second[corner];
+            return corrected(anchors_, node.sink, sinkMode(t, node.sink), corner, model + before) - before;
+        }
         return corrected(anchors_, node.sink, sinkMode(t, node.sink), corner, model);
     }
     auto found = virtuals_.find({node.mux, node.pin});
@@ -1024,7 +1033,33 @@ void Balancer::balanceTree(int t, std::ostream& log, bool settled) {
     passes(t, settled ? Visit::settled : Visit::balance, "balance", log);
 }
 
+// The latency ahead of mux tree `t` at each sink: the whole trunk's timing
+// in the tree's own mode less the tree's timing from its mux input. Only a
+// corrected balance needs it, and a tree that the trunk does not yet reach
+// has none.
+void Balancer::measureAhead(int t) {
+    const Tree& tree = trunk_.trees[t];
+    if (tree.sourceMux < 0 || anchors_.empty()) return;
+    std::vector<TreeTiming> own;
+    timeTree(t, tree, own);
+    for (size_t k = 0; k < own.size(); ++k) {
+        std::vector<bool> timed;
+        std::vector<TreeTiming> whole = timeTrees(engine_, trunk_, static_cast<int>(k), timingMode(t), timed);
+        if (!timed[t]) return;
+        for (size_t i = 0; i < tree.nodes.size(); ++i) {
+            int sink = tree.nodes[i].sink;
+            if (sink < 0) continue;
+            const Insertion& insertion = engine_.models.insertion[k][sink];
+            std::vector<double>& ahead = ahead_[{t, sink}];
+            ahead.resize(own.size(), 0);
+            ahead[k] = whole[t].rise[i] + insertion.delay(whole[t].riseSlew[i], true) -
+                       (own[k].rise[i] + insertion.delay(own[k].riseSlew[i], true));
+        }
+    }
+}
+
 void Balancer::survey(int t) {
+    measureAhead(t);
     std::ostringstream quiet;
     for (int node : mergesBottomUp(t)) balanceMergeAt(t, node, Visit::survey, quiet);
     buildVirtual(t);
@@ -1048,6 +1083,7 @@ int Balancer::passes(int t, Visit first, const std::string& label, std::ostream&
     std::vector<int> bestOwner = builder_.owner;
     SiteMap bestSites = builder_.sites;
     std::map<std::pair<int, int>, MergeRecord> bestRecords = records;
+    measureAhead(t);
     double bestSpread = treeSpread(t);
     std::set<std::pair<int, int>> searched, kept;
     for (int pass = 0; pass < kPasses; ++pass) {

@@ -756,6 +756,38 @@ test_retune_missing_merges() {
     [[ -z $why ]]
 }
 
+# The mux tree of two_clocks_mux is balanced in func mode from its mux input,
+# while its anchors hold the latency from clk_b. Round 1 moves u_mem_0/ck_loc
+# late, and round 2 reports the two memory pins apart by a little, with gains
+# that then differ (1.47 and 0.86 at the slow corner). No retune may predict
+# a wider spread of the two pins than the timer gave it to start from.
+add_test engine retune_mux_tree_gains
+test_retune_mux_tree_gains() {
+    local dir=$scratch/retune_mux_tree_gains round corner measured predicted
+    solve_missable two_clocks_mux "$dir/round0" || return 1
+    tclsh "$checker" correction "$dir/round0/solution.txt" 1 "$dir/correction1.txt" \
+        u_mem_0/ck_loc:func:slow:8 u_mem_0/ck_loc:func:fast:4.5
+    round_after "$dir" 1 "$dir/correction1.txt" || return 1
+    tclsh "$checker" correction "$dir/round1/solution.txt" 2 "$dir/correction2.txt" \
+        u_mem_0/ck_loc:func:slow:3 u_mem_1/ck_loc:func:slow:-2 u_mem_0/ck_loc:func:fast:2 u_mem_1/ck_loc:func:fast:-1
+    round_after "$dir" 2 "$dir/correction2.txt" || return 1
+    for round in 1 2; do
+        for corner in slow fast; do
+            measured=$(awk -v corner=$corner '$1 == "measured" && $2 ~ /\/ck_loc$/ && $3 == "func" && $4 == corner { print $5 }' \
+                "$dir/correction$round.txt" | sort -g | awk 'NR == 1 { low = $1 } { high = $1 } END { if (NR == 2) print high - low }')
+            predicted=$(awk -v corner=$corner '$1 == "predict" && $2 ~ /\/ck_loc$/ && $3 == "func" && $4 == corner { print $5 }' \
+                "$dir/round$round/solution.txt" | sort -g | awk 'NR == 1 { low = $1 } { high = $1 } END { if (NR == 2) print high - low }')
+            if [[ -z $measured || -z $predicted ]]; then
+                note "round $round $corner: the two memory pins are not both in the correction and the solution"
+                continue
+            fi
+            awk -v a="$predicted" -v b="$measured" 'BEGIN { exit !(a <= b + 0.01) }' ||
+                note "round $round $corner: the retune predicts the memory pins $predicted ps apart, the timer had them $measured ps"
+        done
+    done
+    [[ -z $why ]]
+}
+
 # u_core_1_1 10 ps late at the slow corner and 2 ps at the fast one, which no
 # setting at its merge with u_core_1_0 makes up. The engine rebuilds only
 # with at least two rounds left, and otherwise says why it did not.

@@ -95,6 +95,9 @@ private:
     const Problem& problem_;
     const Anchors& anchors_;
     std::map<std::pair<int, std::string>, Virtual> virtuals_;  // (mux, input pin)
+    // Latency ahead of a mux tree's own timing at each of its sinks, per
+    // corner, by (tree, sink)
+    std::map<std::pair<int, int>, std::vector<double>> ahead_;
     std::vector<double> ceiling_;  // slew ceiling per graph node, 0 where none
     const std::map<std::pair<int, int>, MergeRecord>* before_ = nullptr;
     std::set<std::pair<int, int>> searched_;  // merges searched in the present retune pass
@@ -119,6 +122,7 @@ private:
     int passes(int t, Visit first, const std::string& label, std::ostream& log);
     MergeRecord sideRecord(int t, int mergeNode, const std::vector<Side>& sides) const;
     void buildVirtual(int t);
+    void measureAhead(int t);
 };
 
 }  // namespace dome
