@@ -352,6 +352,18 @@ four trunks, one within the skew bar is preferred, then one within the stop
 spread, then the one that moves the kept sinks least where they differ by more
 than 1 ps, then the one with the least spread.
 
+A released sink starts without an anchor, even where its partition-pin access
+and the trunk's style are unchanged, because the model's error on a rebuilt
+branch belongs to the new branch rather than to the pin. After the router's
+netlist drop on the second arrangement, the timer found the eight rebuilt
+router branches 14.1 to 21.5 ps earlier at SS (18.9 to 27.6 ps at FF) than the
+engine's round 0 predicted. The base anchors had corrected the same pins by 8.0
+to 14.0 ps (11.2 to 20.0 ps), and in the opposite order, since the pins with
+the smallest base correction had the largest new error (correlation -0.7 at SS,
+-0.8 at FF). The base correction would have taken 12 ps at SS and 17 ps at FF
+off the mean error, but it would have spread the router pins' residuals over
+12.9 and 16.4 ps, where the uncorrected errors spread over 7.4 and 8.7 ps.
+
 Every later round builds the same incremental trunk and lays its previous
 round's knobs on it, so the loop runs as usual, except that an incremental run
 never builds its trunk again from scratch. Where nothing changed, the base
