@@ -29,6 +29,9 @@ cases=$root/tests/cases
 checker=$here/solution.tcl
 timeout_seconds=${DOME_TEST_TIMEOUT:-300}
 mkdir -p "$scratch"
+# The front end hands the engine resolved paths, which the incremental
+# replay tests compare with their own, so the scratch folder is resolved too.
+scratch=$(cd "$scratch" && pwd -P)
 
 # Registration and shared steps
 
