@@ -366,7 +366,11 @@ off the mean error, but it would have spread the router pins' residuals over
 
 Every later round builds the same incremental trunk and lays its previous
 round's knobs on it, so the loop runs as usual, except that an incremental run
-never builds its trunk again from scratch. Where nothing changed, the base
+never builds its trunk again from scratch. Its retune holds every side with a
+kept sink as the first round does. Where the later rounds retuned freely,
+they changed the scratchpads' branches after the netlist drop of the second
+arrangement, and the kept base cells fell from 26 of 56 in round 0 to 16 in
+round 1 and 13 in round 2. Where nothing changed, the base
 trunk is written unchanged. Kept buffers keep their names and new ones are
 numbered on from the base's highest. The solution's ``delta`` records give
 every cell, net and sink of either solution with what became of it, and its

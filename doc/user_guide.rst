@@ -1771,7 +1771,8 @@ retune still keeps new settings, because the new branches move every merge
 above them. A side that holds a kept sink changes only above its first base
 cell, so on the second arrangement after the drop the first retune brings
 the network clock to 8.2 ps and the second keeps nothing new. A later round reads its
-previous solution's ``anchor`` records as usual. In the first round the kept
+previous solution's ``anchor`` records as usual and holds the kept sinks'
+sides in its retune as the first round does. In the first round the kept
 sinks take the base solution's anchors, and the released ones start without. No rebuild is made in an incremental run, and
 the log says ``an incremental run keeps its trunk`` where a retuning round
 would have built the trunk again.

@@ -909,6 +909,12 @@ RunResult run(const RunRequest& request, std::ostream& log) {
 
         // Retune the merges that miss under the corrected anchors
         kept->retune = std::make_unique<Balancer>(*kept->engine, *kept->builder, *kept->trunk, anchors);
+        if (incremental) {
+            // The kept sinks' branches stay as the incremental trunk holds
+            // them in every round, not only in its first.
+            kept->retune->keptSinks = kept->initial->keptSinks;
+            kept->retune->baseCells = kept->initial->baseCells;
+        }
         int retuned = 0;
         for (int t : kept->built) retuned += kept->retune->retuneTree(t, seen.records, log);
         evaluateAttempt(*kept, problem, anchors);

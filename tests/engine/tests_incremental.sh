@@ -173,10 +173,11 @@ test_incremental_changed_view() {
 # Each round's predictions must follow from its anchor records and the next
 # round's model within the rounding of the files (0.006 ps), because the next
 # round allows 0.02 ps and a gain carried to more digits than its record
-# left 0.023 ps here.
+# left 0.023 ps here. The retune of every round holds the kept sinks'
+# branches as round 0 does, so no round keeps fewer base cells.
 add_test incremental incremental_loop_lays_knobs
 test_incremental_loop_lays_knobs() {
-    local dir=$scratch/incremental/loop_lays_knobs round deltas output
+    local dir=$scratch/incremental/loop_lays_knobs round deltas output first kept
     incremental_base shared_driver_a || return 1
     rm -rf "$dir"
     mkdir -p "$dir/base" "$dir/round0"
@@ -187,6 +188,8 @@ test_incremental_loop_lays_knobs() {
     render shared_driver_b "$dir/round0/problem.txt" || return 1
     local options=(--base-problem "$dir/base/problem.txt" --base "$dir/base/solution.txt")
     solve_file "$dir/round0" "${options[@]}" || return 1
+    first=$(awk '$1 == "incremental" && $2 == "cells" { print $3 }' "$dir/round0/solution.txt")
+    [[ -n $first ]] || { note "round 0 has no incremental record"; return 1; }
     for round in 1 2 3; do
         case $round in
             1) deltas="u_left/ck:func:slow:45 u_left/ck:func:fast:22.3" ;;
@@ -213,6 +216,10 @@ test_incremental_loop_lays_knobs() {
                 }
             }' "$dir/round$((round - 1))/solution.txt" "$dir/round$round/solution.txt")
         [[ -z $output ]] || note "$output"
+
+        # The kept sinks' branches keep their base cells in every round
+        kept=$(awk '$1 == "incremental" && $2 == "cells" { print $3 }' "$dir/round$round/solution.txt")
+        [[ -n $kept && $kept -ge $first ]] || note "round $round keeps ${kept:-no} base cells, round 0 kept $first"
     done
     [[ -z $why ]]
 }
