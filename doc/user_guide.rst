@@ -1121,9 +1121,12 @@ The ``knob`` and ``knobcell`` records hold every merge side of the trunk.
 The next round builds the trunk of the ``rule`` record without any
 correction, which always gives the same topology, lays each side down as
 recorded and checks that the result gives the ``predict`` records back within
-0.02 ps. The graph node numbers are valid only for the problem file and engine
-that wrote them, and a previous solution whose knobs do not fit its trunk
-stops the engine with status 2.
+0.02 ps. A round therefore predicts with its anchors as their records give
+them back, rounded to 0.001 ps and the gain to three places. A gain carried
+to more places once put a pin that its round had moved by 62 ps 0.03 ps off
+in the next round. The graph node numbers are valid only for the problem file
+and engine that wrote them, and a previous solution whose knobs do not fit its
+trunk stops the engine with status 2.
 
 The front end reads every record above except ``anchor``, ``inslew``,
 ``knob`` and ``knobcell``, and logs the ``rule`` and the ``retune`` count or
@@ -1132,6 +1135,14 @@ named once in the log, and other text, a wrong header or wrong units stops
 the run.
 
 A ``predict`` latency is corrected by the sink's ``anchor`` where there is one.
+The gain scales the move of the whole latency from the clock port. The balance
+times a mux tree from its mux input, so it adds the latency ahead of the mux
+before the gain applies. Without that, two pins of one mux tree whose gains
+differ were set apart by the difference of their gains times the latency
+ahead of the mux. After the netlist drop of the second arrangement, the first
+retune then left the scratchpad clock's four core pins 47 ps apart in the
+engine's own prediction, where the timer had them within 2 ps.
+
 The engine reads its previous solution back in the next round, so the front
 end must pass the solution file through unchanged. The summary's wire
 capacitance is the sum of the SPEF's net capacitances, stubs included.
@@ -1760,7 +1771,8 @@ retune still keeps new settings, because the new branches move every merge
 above them. A side that holds a kept sink changes only above its first base
 cell, so on the second arrangement after the drop the first retune brings
 the network clock to 8.2 ps and the second keeps nothing new. A later round reads its
-previous solution's ``anchor`` records as usual. In the first round the kept
+previous solution's ``anchor`` records as usual and holds the kept sinks'
+sides in its retune as the first round does. In the first round the kept
 sinks take the base solution's anchors, and the released ones start without. No rebuild is made in an incremental run, and
 the log says ``an incremental run keeps its trunk`` where a retuning round
 would have built the trunk again.

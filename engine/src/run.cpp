@@ -292,6 +292,18 @@ struct Attempt {
     Balancer& balancer() { return retune ? *retune : again ? *again : *initial; }
 };
 
+// An anchor as its record gives it back to the next round. A round predicts
+// with the rounded figures, because a gain off by 0.0005 moved a pin retuned
+// by 60 ps over the 0.02 ps that the next round's replay allows.
+Anchor asWritten(Anchor anchor) {
+    for (double* value : {&anchor.model, &anchor.measured, &anchor.gain}) {
+        std::ostringstream text;
+        text << std::fixed << std::setprecision(3) << *value;
+        *value = std::stod(text.str());
+    }
+    return anchor;
+}
+
 // Timing of the kept trunk: model latencies, corrected predictions, spread
 // and capacitance
 void evaluateAttempt(Attempt& attempt, const Problem& problem, const Anchors& anchors) {
@@ -892,11 +904,17 @@ RunResult run(const RunRequest& request, std::ostream& log) {
                 if (std::fabs(moved) > 2.0)
                     anchor.gain = std::min(2.0, std::max(0.5, (anchor.measured - old->second.measured) / moved));
             }
-            anchors[entry.first] = anchor;
+            anchors[entry.first] = asWritten(anchor);
         }
 
         // Retune the merges that miss under the corrected anchors
         kept->retune = std::make_unique<Balancer>(*kept->engine, *kept->builder, *kept->trunk, anchors);
+        if (incremental) {
+            // The kept sinks' branches stay as the incremental trunk holds
+            // them in every round, not only in its first.
+            kept->retune->keptSinks = kept->initial->keptSinks;
+            kept->retune->baseCells = kept->initial->baseCells;
+        }
         int retuned = 0;
         for (int t : kept->built) retuned += kept->retune->retuneTree(t, seen.records, log);
         evaluateAttempt(*kept, problem, anchors);
@@ -972,6 +990,7 @@ RunResult run(const RunRequest& request, std::ostream& log) {
                 anchor.model = model->second.rise;
                 anchor.measured = predicted->second.rise;
             }
+            anchor = asWritten(anchor);
         }
         std::ostringstream record;
         record << "anchor " << problem.sinks[std::get<0>(entry.first)].name << " " << std::get<1>(entry.first) << " "
