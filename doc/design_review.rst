@@ -95,7 +95,10 @@ First round
        declared kept.
      - engine tests ``r5_moved_port``, ``r5_heavier_pin``,
        ``r5_sibling_correction`` and ``solve_shared_driver_*``;
-       incremental-mode test not built yet
+       incremental test ``incremental_r5_moved_port`` (a listed miss: the
+       moved port joins the shared driver's net and every base cell stays,
+       but the kept siblings move 2.6 ps at SS, over the 1 ps the test
+       allows)
    * - R6
      - high
      - ``write_timing_model`` writes scalar clock-tree-path arcs with the
@@ -122,8 +125,9 @@ First round
        targets move and delay is added once at the root of each unchanged
        subtree. A flow stage replays the old change list, checked per view,
        on the new start database.
-     - second-arrangement netlist-drop run with its list of changed nets, not
-       built yet
+     - incremental test ``incremental_r7_slower_partition`` (passing); the
+       netlist-drop runs with their lists of changed nets
+       (``runs/drop_reduced.md``, ``runs/drop_second.md``)
    * - R8
      - high
      - ORFS bloats every occupied layer of an abstract, so an M7 or M8
@@ -225,7 +229,14 @@ Second round
        obstruction on a kept wire (``replay_planted_cell``,
        ``replay_obstructed_wire``); the reduced drop, whose router moved
        its SRAM keep-outs and whose kept wires crossed none
-       (``runs/drop_reduced.md``); the second-arrangement run open
+       (``runs/drop_reduced.md``); incremental tests
+       ``incremental_r20_blockage_under_wire``,
+       ``incremental_r20_obstructed_wire_record`` and
+       ``incremental_r20_site_taken_record`` (passing) and
+       ``incremental_r14_site_taken`` (a listed miss: the test reads buffer
+       widths from the base solution, which has none, so the site it means
+       to take stays free); the second arrangement's drop
+       (``runs/drop_second.md``)
    * - R15
      - high
      - The extracted top holds only abstracts, with one bloated M6
@@ -421,7 +432,7 @@ and moved pins. These findings continue the numbering.
        site and cell.
      - An incremental run builds its branches under the kept trunk's rule set
        and builds no other candidate (specification, Incremental mode).
-     - incremental test with a moved port, not built yet
+     - incremental test ``incremental_r26_rule_kept`` (passing)
 
 Review of the second-release plan
 =================================
@@ -505,8 +516,10 @@ numbering.
      - A chain or detour whose sinks have all changed belongs to the changed
        branches. Targets move only when no delay can be removed anywhere on
        the changed sinks' paths.
-     - not built yet: incremental test with a slower router behind a shared
-       chain; the drop run's trunk capacitance and latency
+     - incremental test ``incremental_r30_shared_padding`` (a listed miss:
+       no target moves and the spread is 1.8 ps, but the tiles' trunk part
+       falls 11.5 to 12.9 ps where the test asks 14 ps); the drop runs'
+       trunk capacitance and latency (``runs/drop_second.md``)
    * - R31
      - medium
      - The post-drop start database was placed around the old trunk's
