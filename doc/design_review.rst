@@ -232,10 +232,8 @@ Second round
        (``runs/drop_reduced.md``); incremental tests
        ``incremental_r20_blockage_under_wire``,
        ``incremental_r20_obstructed_wire_record`` and
-       ``incremental_r20_site_taken_record`` (passing) and
-       ``incremental_r14_site_taken`` (a listed miss: the test reads buffer
-       widths from the base solution, which has none, so the site it means
-       to take stays free); the second arrangement's drop
+       ``incremental_r20_site_taken_record`` and
+       ``incremental_r14_site_taken`` (passing); the second arrangement's drop
        (``runs/drop_second.md``)
    * - R15
      - high

@@ -264,8 +264,11 @@ taken_cell() {
 # of the free runs
 take_site() {
     local dir=$1 cell=$2
+    # Buffer widths are in the problem file, the cell in the solution file
     awk -v cell="$cell" '
-        FNR == NR { if ($1 == "buffer") width[$2] = $3; if ($1 == "cell" && $2 == cell) { master = $3; x = $4; y = $5 } next }
+        FNR == 1 { file++ }
+        file == 1 { if ($1 == "buffer") width[$2] = $3; next }
+        file == 2 { if ($1 == "cell" && $2 == cell) { master = $3; x = $4; y = $5 } next }
         $1 == "free" && $3 == y && $2 <= x + 1e-6 && x < $4 {
             if (x - $2 > 1e-6) printf "free %s %s %.3f %s\n", $2, $3, x, $5
             if ($4 - (x + width[master]) > 1e-6) printf "free %.3f %s %s %s\n", x + width[master], $3, $4, $5
@@ -273,7 +276,7 @@ take_site() {
             next
         }
         { print }
-        END { if (!taken) exit 1 }' "$base/solution.txt" "$base/problem.txt" >"$dir/problem.txt" ||
+        END { if (!taken || width[master] <= 0) exit 1 }' "$base/problem.txt" "$base/solution.txt" "$base/problem.txt" >"$dir/problem.txt" ||
         { note "no free run holds the site of $cell"; return 1; }
     awk -v cell="$cell" '$1 == "cell" && $2 == cell { print $3, $4, $5 }' "$base/solution.txt" >"$dir/site.txt"
 }
