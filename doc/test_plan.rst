@@ -784,9 +784,9 @@ test                                         what it shows                      
                                              the driver it shared with ``u_left/ck``, a kept sibling
                                              whose path changed has a new prediction, every unchanged
                                              subtree is kept whole and no target moves
-``incremental_r26_rule_kept``                the same run keeps the base ``rule`` record and its log      R26      listed miss
+``incremental_r26_rule_kept``                the same run keeps the base ``rule`` record and its log      R26      passing    
                                              names no other rule set
-``incremental_r7_slower_partition``          ``padded_group`` with the cores 18/10 ps slower and no       R7       listed miss
+``incremental_r7_slower_partition``          ``padded_group`` with the cores 18/10 ps slower and no       R7       passing    
                                              stage on their paths: the cores released, a ``shift`` per
                                              mode and corner, each kept sink moved by its shift, the
                                              tiles' subtree kept below its fork
@@ -797,19 +797,19 @@ test                                         what it shows                      
 ``incremental_changed_view``                 ``two_clocks_mux`` with a ``blk_mem`` view 10/5.6 ps         R27      listed miss
                                              earlier: exactly the four memory pins released, the cores'
                                              subtrees kept whole, no ``shift``
-``incremental_unchanged``                    four cases solved against themselves, with and without an    R20      listed miss
+``incremental_unchanged``                    four cases solved against themselves, with and without an    R20      passing    
                                              empty released list: the same cells, nets, wires and vias,
                                              predictions within 0.05 ps, every sink kept, no ``shift``
-``incremental_r14_site_taken``               the site of the buffer above ``u_tile_0/ck`` taken out of    R14, R31 listed miss
+``incremental_r14_site_taken``               the site of the buffer above ``u_tile_0/ck`` taken out of    R14, R31 passing    
                                              the free runs: exactly the sinks below it released, no cell
                                              on that site, the rest kept whole
-``incremental_r20_site_taken_record``        the same site named taken by a ``cell`` record of the        R20      listed miss
+``incremental_r20_site_taken_record``        the same site named taken by a ``cell`` record of the        R20      passing    
                                              released list instead
-``incremental_r20_blockage_under_wire``      a 2 um M7 keep-out over the longest M7 wire of another       R14, R20 listed miss
+``incremental_r20_blockage_under_wire``      a 2 um M7 keep-out over the longest M7 wire of another       R14, R20 passing    
                                              branch: exactly the sinks below the nets it crosses released
-``incremental_r20_obstructed_wire_record``   that net named by a ``net`` record instead, and              R20      listed miss
+``incremental_r20_obstructed_wire_record``   that net named by a ``net`` record instead, and              R20      passing    
                                              never kept
-``incremental_reject_*``                     ``--base`` or ``--base-problem`` alone, ``--released``       format   listed miss
+``incremental_reject_*``                     ``--base`` or ``--base-problem`` alone, ``--released``       format   passing    
                                              without them or missing, a released line of an unknown kind
                                              or without a name, a base solution with a knob record left
                                              out or from another problem: exit 2, a message, nothing
@@ -822,9 +822,9 @@ test                                         what it shows                      
                                              replay instead of releasing
 ``replay_tracks_reserved_otherwise``         another M8 phase in the track file stops the replay          R27      passing
 ``replay_trunk_present``                     a database that already holds the trunk is refused           R20      passing
-``frontend_incremental_*``                   ``-incremental`` on the replay tests' base run: a moved      R20,     moved: passing,
-                                             ``u_b`` stops before anything is written or the engine       R27      others: listed
-                                             runs, an unchanged database releases nothing and gives the            miss
+``frontend_incremental_*``                   ``-incremental`` on the replay tests' base run: a moved      R20,     passing
+                                             ``u_b`` stops before anything is written or the engine       R27
+                                             runs, an unchanged database releases nothing and gives the
                                              base trunk in round 0, a changed ``blk_stub`` releases
                                              ``u_a/ck`` only, and every solve gets the base run and
                                              ``released.txt``
@@ -858,10 +858,13 @@ added stage, one tile 1 ps later (``kept-trunk``; 0.3 ps passes), every sink
 (1.5 ps passes), a tile with a changed view kept, and ``u_next/ck`` hung from
 the driver above its old one. Each fails the check that it breaks.
 
-All the engine tests fail on the present engine, which refuses
-``--base-problem``, and are listed, and so are the two front-end tests that
-reach the engine. With an engine built with the incremental mode, the three
-front-end tests passed. The reject tests would pass on such an
+The tests were written before the mode, and every engine test failed on the
+engine of that time, which refused ``--base-problem``. With the mode built,
+three engine tests are still listed misses (``incremental_r5_moved_port``,
+``incremental_r30_shared_padding`` and ``incremental_changed_view``, with
+their reasons in ``tests/known_misses.txt``), and the rest pass. The test of
+a taken site first read the buffer widths from the base solution, which has
+none, so it never took the site; it now reads them from the problem file. The reject tests would pass on such an
 engine, so each makes a control run that must solve. We also ran the suite
 on ``tests/engine/incremental_stand_in.sh``, which builds the changed
 problem from scratch and adds the records that such a rebuild gives. Only
