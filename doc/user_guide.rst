@@ -830,10 +830,10 @@ chip's missed capacitance bar, after every stage is written. ``make drop``
 needs only the reduced dome path (``build/reduced/dome/ready``). It hardens
 both masters of ``reduced_drop``, builds and measures its start database,
 baseline and baseline rerun, and then runs the dome path with the tool given
-``-incremental build/reduced/dome/tool``. The drop's views took 20 minutes
-here with the router on two cores, and the rest of the drop 14 minutes with
-four routing threads. The tool's log starts with the replay of the old
-trunk:
+``-incremental build/reduced/dome/tool``. From a clean checkout with these
+settings, ``make chip`` took 17 minutes and ``make drop`` 19, of which the
+router's second version took 9 minutes to harden. The tool's log starts with
+the replay of the old trunk:
 
 .. code-block:: text
 
@@ -846,19 +846,21 @@ back to the old trunk's site. The report's incremental section gave:
 
 .. code-block:: text
 
-   kept: 4 cells, 5 nets, 2 sinks
-   Kept of the base: 4 of 13 buffers, 130.7 of 443.7 um of wire, 1 of 4 sinks untouched
+   kept: 10 cells, 12 nets, 2 sinks
+   Kept of the base: 10 of 13 buffers, 242.3 of 443.7 um of wire, 1 of 4 sinks untouched
 
    pin                          mode   corner      base       now    shift
-   u_spm_0/clk_net              func   slow       348.1     307.9    -40.2
    u_spm_0/clk_core             func   slow       261.6     261.6      0.0
+   u_spm_0/clk_net              func   slow       348.1     355.7      7.6
 
-The new routers are about 35 ps faster at the slow corner, so the targets
-moved down and the kept scratchpad pins followed. ``build/reduced_drop/compare.md``
-has the bars against the new baseline, with the rerun as the noise line.
-The routed skew was 6.00 ps at worst and the trunk capacitance 59.3 fF
-against a limit of 34.3 fF. The run record on the reduced drop has the
-figures and stage times.
+The new routers are about 35 ps faster at the slow corner. The kept
+scratchpad sides hold their cells, so the delay the routers now lack goes on
+their rebuilt branches, and the kept ``clk_net`` pin moved 7.6 ps.
+``build/reduced_drop/compare.md`` has the bars against the new baseline,
+with the rerun as the noise line. The routed skew was 5.06 ps at worst, the
+trunk capacitance 58.2 fF against a limit of 34.3 fF, and flat hold at slow
+3.9 ps worse than the baseline's, so ``make drop`` ends on that comparison.
+The run record on the reduced drop has the figures and stage times.
 
 File formats
 ============

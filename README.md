@@ -201,9 +201,11 @@ prediction is at most 1.56 ps.
 | netlist equal to the start netlist | proved | proved | yes |
 
 These figures come from CI on a clean clone of `4a59766`, and CI on a clean
-clone of `d9e3fed` gave the same comparison. The reduced netlist drop
-(`runs/drop_reduced.md`) kept 4 of 13 buffers, routed to 6.00 ps of skew and
-missed the capacitance bar in the same way (59.3 against 34.3 fF).
+clone of `d9e3fed` gave the same comparison. The reduced netlist drop, run
+from a clean checkout of `112be87` as the user guide gives it
+(`runs/drop_reduced.md`), kept 10 of 13 buffers and routed to 5.06 ps of
+skew, but missed the capacitance bar in the same way (58.2 against 34.3 fF)
+and flat hold at slow by 3.9 ps against its baseline.
 
 ## Known issues
 
@@ -213,7 +215,7 @@ Missed bars and failing checks:
    235.3 fF on the first arrangement (baseline 261.4 fF), 341.6 against 307.8 fF on the second (baseline 342.0 fF),
    346.5 against 282.3 fF on the second after the drop (baseline 313.7 fF,
    335.2 fF for a trunk built from scratch there), 52.9 against 31.8 fF on the
-   reduced one and 59.3 against 34.3 fF after its drop. Trunks
+   reduced one and 58.2 against 34.3 fF after its drop. Trunks
    padded to their latest load drew far more wire than a Steiner tree over
    the same pins (`runs/trunk_latency.md`). The latency-first candidate
    (`runs/latency_first.md`), grown from the port with the latest load first
@@ -269,12 +271,18 @@ Missed bars and failing checks:
    where two scratchpad copies also pass 5% with their master's drop added
    (5.09% and 5.04%, `runs/start_second.md`). The masters drop at most 1.02%
    against 3%. The post-drop tops were not analysed.
-6. CI steps listed as misses (`tests/ci_known_misses.txt`): `compare`, for the
+6. On the reduced arrangement's drop, flat hold at slow is 3.9 ps worse
+   than the post-drop baseline's (+111.2 against +115.1 ps), on the link from
+   `u_router_0_1` into `u_spm_0`, whose scratchpad pin is kept and came out
+   7.6 ps later than before the drop. The earlier engine, which moved the
+   targets instead of holding the kept side, met hold there; the cause was
+   not traced. The full arrangement's drop meets hold.
+7. CI steps listed as misses (`tests/ci_known_misses.txt`): `compare`, for the
    reduced arrangement's capacitance bar, and `engine-unit`, for
    `end_to_end_sibling` (6.4 ps after the sibling correction, exit 4).
    `solve_crowded_grid` keeps a spread of 10.3 ps and is listed in
    `tests/known_misses.txt` with the two loop tests above.
-7. Incremental mode, specification tests listed as misses
+8. Incremental mode, specification tests listed as misses
    (`tests/known_misses.txt`): `incremental_r5_moved_port` (the moved port
    joins the shared driver's net and every base cell stays, but the kept
    siblings move 2.6 ps at slow where the test allows 1 ps, because the
@@ -285,16 +293,16 @@ Missed bars and failing checks:
    `incremental_changed_view` (only the memories are released and relaid,
    but their side of one merge has no detour, so 1.74 ps lands on the kept
    cores).
-8. An incremental run refuses a base solution that was itself written by an
+9. An incremental run refuses a base solution that was itself written by an
    incremental run, because its knob records cannot rebuild the tree on
    their own, so a second drop on top of the first cannot run yet.
-9. The released router pins start without timer figures in an incremental
+10. The released router pins start without timer figures in an incremental
    round 0, and the engine put them 14 to 21 ps (slow) and 19 to 28 ps (fast)
    late on the second arrangement's drop, so round 0 timed at 32.2 ps and
    the loop needed its retunes (`runs/drop_second.md`). The base run's
    per-pin corrections ran opposite to the new errors and were not used; a
    single mean correction was not tried.
-10. The second router version (`second_drop`, `runs/router_v2.md`) moves its
+11. The second router version (`second_drop`, `runs/router_v2.md`) moves its
     clock pin 32.4 um and changes its insertion by -16.9 ps at slow with
     footprint and data pins unchanged, but it is not timing-clean inside:
     setup misses by 28.6 ps at slow and hold by 0.3 ps at fast, and its own
@@ -307,38 +315,38 @@ Missed bars and failing checks:
 
 Weaknesses and unchecked items:
 
-11. OpenSTA 26Q2 merges the slew of the clock mux's select pins into its
+12. OpenSTA 26Q2 merges the slew of the clock mux's select pins into its
     output although case analysis holds them. The tool's timer disables those
     arcs and the dome path puts a buffer beside each select pin
     (`runs/growth_trace.md`). The baseline keeps its unbuffered selects.
-12. The keep-out that holds signal routing three M7 or four M8 tracks away
+13. The keep-out that holds signal routing three M7 or four M8 tracks away
     from the trunk on its own layer costs top-level routing room
     (`runs/growth_trace.md`).
-13. The partition models are 16 to 27 ps optimistic on hold and 26 to 62 ps
+14. The partition models are 16 to 27 ps optimistic on hold and 26 to 62 ps
     on setup against flat timing on the first arrangement, and
     `write_timing_model` leaves the clock-to-output arcs up to 8.9 ps early
     (the model check allows 10 ps). The bars read flat timing, but the repair
     steps of both paths still see the models. On the second arrangement this
     left the baseline with 86 flat hold violations at slow that its repair did
     not see (`runs/baseline_second.md`), and 43 after the drop.
-14. Flat timing shows misses inside the partitions that the bars leave out
+15. Flat timing shows misses inside the partitions that the bars leave out
     (`runs/flat_timing.md`).
-15. OpenSTA ignores `set_max_transition 60 -clock_path`, so neither flow's
+16. OpenSTA ignores `set_max_transition 60 -clock_path`, so neither flow's
     repair sees the trunk limit; the measurement applies it design-wide and
     reads trunk nets only.
-16. The constraint check skips endpoints with no arrival at all (`make
+17. The constraint check skips endpoints with no arrival at all (`make
     sdc-check`).
-17. The arrangements hold more cells than asked for from real function:
+18. The arrangements hold more cells than asked for from real function:
     121,131 against about 117,000 and 161,425 against about 156,000.
     Scratchpads are placed R0 only.
-18. Partition fast-corner hold slack is 1.7 to 5.6 ps on three of four blocks
+19. Partition fast-corner hold slack is 1.7 to 5.6 ps on three of four blocks
     (`runs/partitions.md`), and no deck device rules, LVS or dynamic IR drop
     were run.
-19. Planted fault F4 is equivalent and stays listed; F3's check is the
+20. Planted fault F4 is equivalent and stays listed; F3's check is the
     constraint check (`doc/test_plan.rst`).
-20. The engine's per-round solution records (`knob`) name graph nodes, so a
+21. The engine's per-round solution records (`knob`) name graph nodes, so a
     later round replays only on the same problem and engine build. An
     incremental run matches the base trunk's nodes to the new graph by layer,
     position and kind instead.
-21. The reduced drop's scratchpad is hardened again, because the hardening
+22. The reduced drop's scratchpad is hardened again, because the hardening
     stage key names its own work folder.

@@ -178,11 +178,56 @@ longer than the six minutes CI can spare, so CI runs the incremental-mode
 tests (`make incremental-test`) and the reduced drop stays a make target
 outside it.
 
+## From a clean checkout with the release engine
+
+The worked example of the user guide was then run as a new user would, in a
+fresh clone of `112be87` with an empty build folder and an empty home: `make
+engine`, `make chip ARR=reduced ...` and `make drop ARR=reduced ...` with the
+core counts that the guide gives. `make chip` took 998 s and ended on the
+reduced chip's capacitance miss, as the guide says, and `make drop` took
+1,137 s (router version 2 hardened in 539 s on three cores, the scratchpad in
+441 s on one, baseline and rerun 179 and 185 s, dome path 93 s with the tool
+at 36 s).
+
+```text
+dome-cts: base trunk of build/reduced/dome/tool replays, 8 records released, 1 clock muxes moved to its sites
+kept: 10 cells, 12 nets, 2 sinks
+Kept of the base: 10 of 13 buffers, 242.3 of 443.7 um of wire, 1 of 4 sinks untouched
+  func slow    shift 0.0 to 7.6 ps
+  sync slow    shift 7.6 to 8.8 ps
+```
+
+The release engine holds the kept scratchpad side of each merge and puts
+the change on the rebuilt router branches, so it kept 10 of 13 buffers where
+the earlier engine kept 4. The loop went 8.96, 5.75, 5.74, 5.40, 5.11, 5.11
+and 5.11 ps and kept round 4. The kept scratchpad pins came out 7.6 to
+8.8 ps later at slow than before the drop.
+
+| bar | baseline | dome | limit | result |
+|---|---|---|---|---|
+| skew clk_noc func slow / fast ps | 32.45 / 22.26 | 5.06 / 4.46 | 10 | pass |
+| skew clk_noc sync slow / fast ps | 74.41 / 28.80 | 5.06 / 4.46 | 10 | pass |
+| trunk max-slew violations, slow | 3 | 0 | 0 | pass |
+| trunk capacitance at slow fF | 38.12 | 58.24 | 34.31 | miss |
+| flat setup WS slow / fast ps | +386.9 / +703.6 | +399.9 / +713.0 | baseline | pass |
+| flat hold WS slow / fast ps | +115.1 / +47.6 | +111.2 / +57.5 | baseline | miss at slow |
+| routing check, placement, congestion | clean, 0.32% | clean, 0.32% | baseline | pass |
+| logic | proved | proved | | pass |
+
+Hold at slow is 3.9 ps worse than the baseline's on the link from
+`u_router_0_1` into `u_spm_0`, whose scratchpad end is a kept pin that moved
+7.6 ps later. That was not traced further. The earlier engine's drop met
+hold at both corners.
+
 ## Open
 
 - The reduced router's input buffers could not change, so the reduced drop
   changes no RTL.
 - The drop's dome path misses the capacitance bar, and the tool's loop ended
   at 5.56 ps against its 4 ps stop.
-- `make drop ARR=second` was not run. The tool alone on `second_drop`
-  stopped in round 3 on the engine's check of its previous solution.
+- `make drop ARR=second` was not run at the time. The tool alone on
+  `second_drop` stopped in round 3 on the engine's check of its previous
+  solution, which was fixed before the second arrangement's drop ran
+  (`drop_second.md`).
+- With the release engine, the drop from a clean checkout misses flat hold at
+  slow by 3.9 ps against the post-drop baseline (above).
