@@ -341,7 +341,8 @@ findings continue the numbering.
      - replay tests with a cell planted on a kept site
        (``replay_planted_cell``, ``replay_mux_site_taken``); the reduced
        drop run (``runs/drop_reduced.md``); the second arrangement's drop
-       run open
+       (``runs/drop_second.md``: 30 cells and nets released with the router
+       pins, the clock mux put back on its site)
 
 Review of the candidate trunks
 ==============================
@@ -532,4 +533,6 @@ numbering.
        and rerun before the tool runs; the reduced drop's records
        (``runs/drop_reduced.md``); replay tests with a cell planted on a kept
        site and with the mux placed a site away (``replay_planted_cell``,
-       ``replay_mux_moved``); the second arrangement's drop run open
+       ``replay_mux_moved``); the second arrangement's drop, whose start
+       database and baseline a fresh clone rebuilt identically
+       (``runs/drop_second.md``, ``runs/release_2.0.md``)
