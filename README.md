@@ -156,7 +156,7 @@ and moved every kept sink by at most 1.4 ps (`runs/drop_second.md`, picture
 | setup WNS flat, slow / fast | +169.6 / +611.0 ps | +262.5 / +629.3 ps | yes |
 | hold WNS flat, slow / fast | -21.3 / -10.5 ps | +70.7 / +23.8 ps | yes |
 | routing check rules / opens / shorts | 0 / 0 / 0 | 0 / 0 / 0 | yes |
-| KLayout deck | | not run | unchecked |
+| KLayout deck, all wiring rules (markers) | 451,440 | 452,273; 62 more in six rules not shown false | no |
 | global route overflow / usage | 0 / 0.99% | 0 / 0.99% | yes |
 | netlist equal to the start netlist | proved | proved | yes |
 | tool run time | | 120 s, 4 rounds | yes (aim 20 min) |
@@ -259,11 +259,11 @@ Missed bars and failing checks:
    markers in M4.S.5, M5.S.5, M8.S.3, M8.S.4 and M8.S.5 on the first
    (`4a59766`), and by 131 in M5.S.5, M8.S.3, M8.S.4, M8.S.5, M9.S.3 and
    M9.S.5 on the second (latency-first trunk of `b0a933a`; 156 with the trunk
-   before). The M4.S.5 and M5.S.5 markers are end-of-line keep-outs that
+   before), and by 62 in M4.S.5, M8.S.3, M8.S.4, M8.S.5, M9.S.5 and M9.S.7
+   on the second after the drop. The M4.S.5 and M5.S.5 markers are end-of-line keep-outs that
    OpenROAD reads 24.25 nm short as 24 nm, and the M8.S.4 and M8.S.5 ones
    come from the router's wrong-way M8 jogs (`runs/drc_waivers.md`); the
-   others were not traced, and no fix was tried. The deck was not run on the
-   post-drop tops. Its latch-up and two V1 rules do not finish within the hour
+   others were not traced, and no fix was tried. Its latch-up and two V1 rules do not finish within the hour
    and are left out, and on the tops the partitions are drawn from M4 up with
    a 2 um band of M1 to M3.
 5. IR drop at the top misses its 2% share: 4.06% on VDD at slow on the first

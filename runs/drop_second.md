@@ -118,4 +118,10 @@ skew.
   post-drop baseline. The drop lowered the stock tree's figure by 28.3 fF,
   while the incremental trunk grew by 4.9 fF over the base trunk.
 - The loop ended 2.6 ps over its 4 ps stop, so the tool exits 4.
-- The KLayout deck and IR drop were not run on the post-drop tops.
+- The KLayout deck (wiring rules, as in `drc_waivers.md`) gives the dome top
+  452,273 markers against the post-drop baseline's 451,440. On the rules not
+  shown false it is worse by 62 markers, all on signal nets: M4.S.5 296
+  against 292, M8.S.3 78 against 46, M8.S.4 6 against 2, M8.S.5 77 against
+  59, M9.S.5 9 against 6 and M9.S.7 1 against 0. The routing DRC bar is
+  therefore missed here as on the arrangements before the drop.
+- IR drop was not run on the post-drop tops.

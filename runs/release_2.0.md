@@ -103,7 +103,8 @@ no worse than the baseline. The latency-first candidate is not kept there.
 - `make ir` and `make drc` were not run in the release clone. The KLayout
   deck ran in the working build folder on the second arrangement's dome top
   of `b0a933a`, whose trunk is the release's: 131 markers more than the
-  baseline in six rules that are not shown false. It was not run on the
-  post-drop tops, nor was IR drop.
+  baseline in six rules that are not shown false. On the post-drop tops,
+  whose trunk is also the release's, it gave 62 more in six such rules
+  (`drop_second.md`). IR drop was not run on either.
 - The reduced drop is not in CI. It was run from a clean checkout as the
   user guide's worked example gives it (`drop_reduced.md`).
