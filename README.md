@@ -260,7 +260,11 @@ Missed bars and failing checks:
    (`4a59766`), and by 131 in M5.S.5, M8.S.3, M8.S.4, M8.S.5, M9.S.3 and
    M9.S.5 on the second (latency-first trunk of `b0a933a`; 156 with the trunk
    before), and by 62 in M4.S.5, M8.S.3, M8.S.4, M8.S.5, M9.S.5 and M9.S.7
-   on the second after the drop. The M4.S.5 and M5.S.5 markers are end-of-line keep-outs that
+   on the second after the drop. There, of the 247 markers of those rules at
+   places where the baseline has none, 37 lie within 1 um of a trunk wire and
+   150 more than 5 um from any, so most come from signal routes that the
+   router drew otherwise, not from the trunk's own shapes. The M4.S.5 and
+   M5.S.5 markers are end-of-line keep-outs that
    OpenROAD reads 24.25 nm short as 24 nm, and the M8.S.4 and M8.S.5 ones
    come from the router's wrong-way M8 jogs (`runs/drc_waivers.md`); the
    others were not traced, and no fix was tried. Its latch-up and two V1 rules do not finish within the hour

@@ -122,6 +122,10 @@ skew.
   452,273 markers against the post-drop baseline's 451,440. On the rules not
   shown false it is worse by 62 markers, all on signal nets: M4.S.5 296
   against 292, M8.S.3 78 against 46, M8.S.4 6 against 2, M8.S.5 77 against
-  59, M9.S.5 9 against 6 and M9.S.7 1 against 0. The routing DRC bar is
-  therefore missed here as on the arrangements before the drop.
+  59, M9.S.5 9 against 6 and M9.S.7 1 against 0. Of the 247 markers of
+  those rules at places where the baseline has none, 37 lie within 1 um of a
+  trunk wire on M7 or M8, 60 within 5 um and 150 farther, so most come from
+  signal routes drawn otherwise rather than from the trunk's own shapes. The
+  routing DRC bar is therefore missed here as on the arrangements before the
+  drop.
 - IR drop was not run on the post-drop tops.
