@@ -50,10 +50,9 @@ once the steps it needs have passed, so the tests run beside the partition
 hardening, and the baseline, the dome path and the faults run side by side.
 It lists each step with its start and duration (`build/ci/times.tsv`); steps
 expected to fail are in `tests/ci_known_misses.txt` with their reasons. A
-run from a clean clone took 11 minutes on a quiet machine of 15 cores
-(`runs/ci_time.md`), and 23.5 minutes beside two full-size runs and a
-KLayout deck (clean clone of `d9e3fed`, 27 steps passed, two of them listed
-misses). The reduced netlist drop does not fit in CI's time and runs as
+run from a clean clone of `240347a` passed its 27 steps, two of them listed
+misses, in 639 s beside two KLayout runs, and one of `d9e3fed` in 1,410 s
+beside two full-size runs and a KLayout deck (`runs/ci_time.md`). The reduced netlist drop does not fit in CI's time and runs as
 `make drop ARR=reduced` (`runs/drop_reduced.md`); CI runs the
 incremental-mode tests instead.
 

@@ -162,3 +162,16 @@ fixed `end_to_end_small`, passed the same 26 steps in 1,038 s, with
 for `drc-waivers`, and seven of eight planted faults caught, F4 equivalent.
 A third run, on a clean clone of `8d11416` (the post-drop arrangement's pin
 counts in the measurement), passed the same 26 steps in 717 s.
+
+## Incremental mode
+
+The incremental-mode tests joined CI as the step `incremental-test`, beside
+the engine tests. CI on a clean clone of `d9e3fed` passed its 27 steps, two
+of them the listed misses, in 1,410 s, with two full-size dome paths, their
+measurements and a KLayout deck running beside it (load average near 20);
+the planted faults took 646 s and the engine tests 578 s there. On a clean
+clone of `240347a`, with two KLayout runs beside it, the same 27 steps passed
+in 639 s: partition hardening 356 s, planted faults 267 s, engine tests
+255 s and `incremental-test` 81 s beside them. Seven of the eight planted
+faults were caught and F4 is equivalent, as before. The reduced
+arrangement's comparison was the same in both.
