@@ -417,23 +417,23 @@ reserved M7 track crosses it in every placement, with one to spare.
 Arrangements
 ------------
 
-=========== ============================================ ================ ============
-arrangement placements                                   cells as placed  release
-=========== ============================================ ================ ============
-reduced     2x1 routers, 1 scratchpad, narrow flits and  a few thousand   CI
-            small SRAMs
-first       3x2 routers, 3 scratchpads along the south   about 117,000    1.0
-            edge
-second      4x2 routers, 4 scratchpads, then a           about 156,000    2.0
-            re-hardened router with a changed insertion
-            delay and a moved clock port
-second_drop the second arrangement's placements with     about 134,000    2.0
-            router version 2 (two-flit buffers, clock
-            pin 32 um north, 17 ps less insertion at SS)
-reduced_    the reduced arrangement's placements with    a few thousand   make target
-drop        reduced router version 2 (reorder buffers
-            moved west, clock pin 16 um north)
-=========== ============================================ ================ ============
+============ ============================================ ================ ============
+arrangement  placements                                   cells as placed  release
+============ ============================================ ================ ============
+reduced      2x1 routers, 1 scratchpad, narrow flits and  a few thousand   CI
+             small SRAMs
+first        3x2 routers, 3 scratchpads along the south   about 117,000    1.0
+             edge
+second       4x2 routers, 4 scratchpads, then a           about 156,000    2.0
+             re-hardened router with a changed insertion
+             delay and a moved clock port
+second_drop  the second arrangement's placements with     about 134,000    2.0
+             router version 2 (two-flit buffers, clock
+             pin 32 um north, 17 ps less insertion at SS)
+reduced_drop the reduced arrangement's placements with    a few thousand   make target
+             reduced router version 2 (reorder buffers
+             moved west, clock pin 16 um north)
+============ ============================================ ================ ============
 
 Partitions never abut, and every top-level cell (trunk buffers, the clock mux,
 link repeaters, tie cells) sits in the channels between them. Instances are
