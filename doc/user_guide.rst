@@ -1735,8 +1735,8 @@ about 40 s, of which 12 s went to reading the problem, one build under the
 kept rule set and 48 merge searches over 9 merges, and the rest to the
 rebuild it then made.
 
-Incremental runs
-----------------
+Incremental runs in the engine
+------------------------------
 
 With ``--base-problem`` and ``--base`` the engine keeps the trunk of an
 earlier run as the specification's Incremental mode describes. It reads the
