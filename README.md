@@ -277,9 +277,11 @@ Missed bars and failing checks:
 6. On the reduced arrangement's drop, flat hold at slow is 3.9 ps worse
    than the post-drop baseline's (+111.2 against +115.1 ps), on the link from
    `u_router_0_1` into `u_spm_0`, whose scratchpad pin is kept and came out
-   7.6 ps later than before the drop. The earlier engine, which moved the
-   targets instead of holding the kept side, met hold there; the cause was
-   not traced. The full arrangement's drop meets hold.
+   7.6 ps later than before the drop. The two ends share little trunk (4.9 ps
+   of common-path credit), so the 5% derate acts on nearly all of their
+   latency, which the drop raised. The earlier engine, which moved the
+   targets instead of holding the kept side, met hold there. The full
+   arrangement's drop meets hold.
 7. CI steps listed as misses (`tests/ci_known_misses.txt`): `compare`, for the
    reduced arrangement's capacitance bar, and `engine-unit`, for
    `end_to_end_sibling` (6.4 ps after the sibling correction, exit 4).

@@ -216,8 +216,10 @@ and 5.11 ps and kept round 4. The kept scratchpad pins came out 7.6 to
 
 Hold at slow is 3.9 ps worse than the baseline's on the link from
 `u_router_0_1` into `u_spm_0`, whose scratchpad end is a kept pin that moved
-7.6 ps later. That was not traced further. The earlier engine's drop met
-hold at both corners.
+7.6 ps later. Its launch and capture clocks share little trunk (4.9 ps of
+common-path credit in the timer's report), so the 5% derate acts on nearly
+all of the two ends' latency, which the drop raised. That was not traced
+further. The earlier engine's drop met hold at both corners.
 
 ## Open
 
