@@ -313,8 +313,15 @@ Comparison
 ==========
 
 ``compare.tcl`` reads the two ``figures.json`` files and writes one row per bar
-and item, with the baseline's figure, the dome path's, the limit and the
-result. It exits with an error if any row fails.
+and item, with the baseline's figure, the dome path's, the limit, the result
+and the row's id (``skew_clk_noc_func_slow``, ``trunk_capacitance``,
+``flat_hold_slack_func_slow``). It exits with an error if any row fails.
+
+A known miss is excused by its row id alone, with ``--expect-fail ID,...`` (or
+``COMPARE_MISSES`` on ``make compare``). Each listed row must then fail, and is
+shown as ``FAIL, listed``, while every other row must pass. The comparison
+therefore exits with an error when any other row fails, when a listed row
+passes, and when a listed id names no row or a row that carries no bar.
 
 =============================== ==================================================
 bar                             passes when, for the dome path

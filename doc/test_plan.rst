@@ -18,18 +18,22 @@ name. It is run by hand after a case changes, and its output is committed.
 Running the tests
 =================
 
-================== ============================================================
-target             what it runs
-================== ============================================================
-``engine-unit``    the engine's unit tests, among them the merge tests below
-``engine-test``    engine and front-end tests (builds the engine first)
-``frontend-test``  front-end tests only
-``test-selftest``  the checker on a hand-drawn solution and broken copies of
-                   it, and the runner on a stand-in engine
-``faults``         the planted faults of ``tests/faults/table.tsv``
-``sdc-check``      the top SDC on the start netlist of ``ARR``, in both modes
-                   at both corners
-================== ============================================================
+=================== ============================================================
+target              what it runs
+=================== ============================================================
+``engine-unit``     the engine's unit tests, among them the merge tests below,
+                    through ``tests/ctest_listed`` with the tests named in
+                    ``ENGINE_UNIT_MISSES``
+``engine-test``     engine and front-end tests (builds the engine first)
+``frontend-test``   front-end tests only
+``test-selftest``   the checker on a hand-drawn solution and broken copies of
+                    it, and the runner on a stand-in engine
+``listed-selftest`` ``tests/ctest_listed`` on stand-in tests, with a bug
+                    planted beside the known miss
+``faults``          the planted faults of ``tests/faults/table.tsv``
+``sdc-check``       the top SDC on the start netlist of ``ARR``, in both modes
+                    at both corners
+=================== ============================================================
 
 The runner (``tests/engine/run.sh``) prints one line per test and closes with
 ``N passed, N failed``. A test listed in ``tests/known_misses.txt`` is
@@ -273,9 +277,9 @@ candidate, paired by wire with one spare stage site, is kept there (2.3 ps,
 136.4 fF), gives the low sinks one chain and passes, and it also brings
 ``two_clocks_mux`` (3.8 ps) and ``cut_tracks`` (2.6 ps) within the stop. The
 ``solve_*`` test of ``crowded_grid`` stays listed, because the best candidate
-leaves 10.3 ps there and the engine exits 4. In CI the ``engine-unit`` step
-is a listed miss for ``end_to_end_sibling``, whose round after the correction
-leaves 6.4 ps at FF.
+leaves 10.3 ps there and the engine exits 4. In CI, ``end_to_end_sibling`` is
+the one listed miss of the ``engine-unit`` step, because its round after the
+correction leaves 6.4 ps at FF.
 
 Each new test was seen to fail on a bad input. The engine before shared trees
 exits 0 on ``out_of_reach`` with a 384 ps spread, gives each low sink of

@@ -1,6 +1,6 @@
 # Engine, front-end and self tests, and the planted faults
 
-.PHONY: engine-test frontend-test incremental-test test-selftest faults faults-draw
+.PHONY: engine-test frontend-test incremental-test test-selftest listed-selftest faults faults-draw
 
 engine-test: engine
 	bash tests/engine/run.sh engine frontend
@@ -13,6 +13,9 @@ incremental-test: engine
 
 test-selftest:
 	bash tests/engine/run.sh selftest
+
+listed-selftest:
+	bash tests/listed_selftest
 
 faults:
 	bash tests/faults/run.sh

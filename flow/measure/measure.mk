@@ -46,8 +46,12 @@ measure:
 	done; \
 	if [ $$found = 0 ]; then echo "measure: no path of $(ARR) is ready" >&2; exit 1; fi
 
+# Rows expected to fail, by id, as CI lists them
+COMPARE_MISSES ?=
+
 compare:
-	tclsh flow/measure/compare.tcl $(BUILD)/baseline/measure/figures.json \
+	tclsh flow/measure/compare.tcl $(if $(strip $(COMPARE_MISSES)),--expect-fail "$(strip $(COMPARE_MISSES))") \
+	    $(BUILD)/baseline/measure/figures.json \
 	    $(BUILD)/dome/measure/figures.json $(BUILD)/compare.md $(RERUNS)
 
 measure-selftest:
