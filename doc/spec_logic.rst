@@ -289,17 +289,22 @@ synchronizer in its own clock inside every partition (``reset_sync``). The top
 holds no register. ``rst_noc_n`` resets the router tiles and the scratchpads'
 network sides, and ``rst_spm_n`` resets the scratchpad cores.
 
+Once released, a reset must stay released for at least 16 cycles of the slower
+of ``clk_noc`` and the core clock. A clock may stop while its own domain's
+reset is asserted.
+
 The two sides of a scratchpad tell each other whether they are up through
 ``domain_link``. A side comes up once it is out of reset and has seen the
 other side acknowledge that reset (its ``echo`` low). The other side gives that
 acknowledge in the same cycle as it clears its own FIFO pointers. Traffic
 crosses only while both sides are up, and a side keeps its pointers cleared for
-as long as it sees the other side down. After a reset the FIFOs are therefore
-empty on both sides before anything crosses, however short the reset was. A
-pointer that the other side resets is never seen before that side is seen down,
-because the pointer synchronizers have one stage more than the ``up``
-synchronizer. The acknowledge is never seen before the cleared pointers,
-because its synchronizer has one stage more than the pointers'.
+as long as it sees the other side down. After a reset that keeps the spacing
+above, the FIFOs are therefore empty on both sides before anything crosses,
+however short the reset was. A pointer that the other side resets is never
+seen before that side is seen down, because the pointer synchronizers have one
+stage more than the ``up`` synchronizer. The acknowledge is never seen before
+the cleared pointers, because its synchronizer has one stage more than the
+pointers'.
 
 The table gives what a reset of one domain alone does, while the other keeps
 running.

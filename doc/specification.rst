@@ -454,8 +454,9 @@ network     port clk_noc    1000 ps  router ``clk``, scratchpad ``clk_net``, mux
 scratchpad  port clk_spm    1000 ps  mux input A1
 =========== =============== ======== ====================================================
 
-The two clocks are asynchronous. No clock is divided. The top level holds no
-register, so the partition clock pins are its only clock sinks.
+The two clocks are asynchronous. Each clock may run at any period of 1000 ps
+or longer, at any ratio to the other. No clock is divided. The top level holds
+no register, so the partition clock pins are its only clock sinks.
 
 ====== =========== ====================================
 mode   ``clk_sel`` scratchpad ``clk_core`` runs on
@@ -464,10 +465,10 @@ func   0           scratchpad clock
 sync   1           network clock, through the mux
 ====== =========== ====================================
 
-``clk_sel`` is static. It changes only while both resets are asserted. In
-func the network clock reaches every router ``clk`` and scratchpad
-``clk_net``, and the scratchpad clock every ``clk_core``. In sync the network
-clock reaches all of them.
+``clk_sel`` is static. The logic specification, in its section "Modes",
+says when it may change. In func the network clock reaches every router
+``clk`` and scratchpad ``clk_net``, and the scratchpad clock every
+``clk_core``. In sync the network clock reaches all of them.
 
 Every register in the chip is rising-edge, so the rising edge is balanced and
 measured. The falling latency is reported for information only.
