@@ -6,11 +6,12 @@ The test chip is a mesh of router tiles with a row of scratchpad tiles under
 it. Every router tile carries a traffic generator that writes a pattern into
 its own region of every scratchpad, reads it back and checks it, so the chip
 exercises itself once ``enable`` is high and reports ``done`` and ``error``.
-Routers sit at mesh rows y = 1 to ``MESH_Y`` and columns x = 0 to
-``MESH_X - 1``. Scratchpad ``u_spm_<x>`` sits at row y = 0, on the south port of
-``u_router_<x>_1``. All network logic runs on ``clk_noc``. The scratchpad banks
-and their controller run on a second clock, which is ``clk_spm`` in func mode
-and ``clk_noc`` in sync mode.
+The chip's ``done`` is the AND of every router tile's ``done``, and its
+``error`` the OR of their ``error`` outputs. Routers sit at mesh rows y = 1
+to ``MESH_Y`` and columns x = 0 to ``MESH_X - 1``. Scratchpad ``u_spm_<x>``
+sits at row y = 0, on the south port of ``u_router_<x>_1``. All network logic
+runs on ``clk_noc``. The scratchpad banks and their controller run on a second
+clock, which is ``clk_spm`` in func mode and ``clk_noc`` in sync mode.
 
 The RTL is plain Verilog-2005 in ``rtl/``. The two partition masters are
 ``router_tile`` and ``spm_tile``. The top, ``noc_chip``, is written per
@@ -117,7 +118,8 @@ port                dir   width             meaning
 ``clk``             in    1                 network clock
 ``rst_n``           in    1                 network reset, active low
 ``enable``          in    1                 generator runs while high
-``done``            out   1                 generator finished its passes
+``done``            out   1                 generator finished its passes,
+                                            and stays set until ``rst_n``
 ``error``           out   1                 sticky: check mismatch, unexpected
                                             response or buffer overflow
 ``coord_x``         in    ``XW``            strap: mesh column
@@ -200,6 +202,10 @@ pass. After ``PASSES`` passes ``done`` is set. The generator presents its first
 request in the first cycle after the tile leaves reset, and the interface
 takes it there.
 
+``enable`` low holds back the generator's next request, and the generator goes
+on from there when ``enable`` rises. The pin reaches the generator through a
+two-flop synchronizer in the tile's clock.
+
 Scratchpad tile
 ===============
 
@@ -226,12 +232,14 @@ Operation
 
 The network side buffers requests (``BUF_DEPTH``), hands them one a cycle to
 the core side through the request FIFO, and keeps the requester, tag and kind
-of each in the tracker. The core side takes one request a cycle, provided the
-response FIFO has room for it and for the two requests that can be in its
-pipeline. It registers the bank enables, address and data, the bank is
-accessed at the next edge, and the word goes into the response FIFO a cycle
-later. The network side pairs each response with the oldest tracker entry, as
-the core answers in order, and sends it when it has a credit.
+of each in the tracker. Its input buffer returns credits as a router input
+does, four cycles after the flit was sent, when the request moves on at once.
+The core side takes one request a cycle, provided the response FIFO has room
+for it and for the two requests that can be in its pipeline. It registers the
+bank enables, address and data, the bank is accessed at the next edge, and the
+word goes into the response FIFO a cycle later. The network side pairs each
+response with the oldest tracker entry, as the core answers in order, and
+sends it when it has a credit.
 
 Clocks and resets
 =================
