@@ -19,8 +19,11 @@ RTL_TOP_PARAMS_full       := $(RTL_ROUTER_PARAMS_full) CDC_DEPTH 16 TRACK_DEPTH 
 RTL_TOP_PARAMS_reduced    := $(RTL_ROUTER_PARAMS_reduced) CDC_DEPTH 4 TRACK_DEPTH 8
 
 # Second router version of the netlist drop, beside the full scratchpad.
-# Its input buffers are two flits deep, because a deeper buffer would return
-# more credits than the scratchpad's counter of depth 3 can hold.
+# Its input buffers hold two flits, the one depth besides version 1's three
+# that the scratchpad link allows. Each end of that link counts the other's
+# credits in $clog2(BUF_DEPTH + 1) bits of its own depth, so a router beside
+# a full scratchpad buffers two or three flits, and one beside a reduced
+# scratchpad a single flit.
 RTL_ROUTER_PARAMS_drop := XW 2 YW 2 TAG_W 8 ADDR_W 10 DATA_W 32 BUF_DEPTH 2 GEN_WORDS 128 PASSES 4
 RTL_SPM_PARAMS_drop    := $(RTL_SPM_PARAMS_full)
 RTL_TOP_PARAMS_drop    := $(RTL_TOP_PARAMS_full) ROUTER_BUF_DEPTH 2

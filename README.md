@@ -311,12 +311,12 @@ Missed bars and failing checks:
     clock pin 32.4 um and changes its insertion by -16.9 ps at slow with
     footprint and data pins unchanged, but it is not timing-clean inside:
     setup misses by 28.6 ps at slow and hold by 0.3 ps at fast, and its own
-    clock spread is 49.5 ps (21.5 ps on the first version). Its buffer depth
-    went from 3 to 2 flits, because a 4-flit router overruns the
-    scratchpad's 2-bit credit counter. For the same reason the reduced second
-    version keeps its one-flit buffers (the reduced scratchpad's counter has
-    one bit), so the reduced drop changes the floorplan and clock tree but no
-    RTL.
+    clock spread is 49.5 ps (21.5 ps on the first version). Its input buffers
+    hold two flits against the first version's three. The credit counters of
+    the scratchpad link allow a router two or three flits beside a full
+    scratchpad and one beside a reduced scratchpad, so the reduced second
+    version keeps its one-flit buffers and the reduced drop changes the
+    floorplan and clock tree but no RTL.
 
 Weaknesses and unchecked items:
 
