@@ -6,11 +6,12 @@ The test chip is a mesh of router tiles with a row of scratchpad tiles under
 it. Every router tile carries a traffic generator that writes a pattern into
 its own region of every scratchpad, reads it back and checks it, so the chip
 exercises itself once ``enable`` is high and reports ``done`` and ``error``.
-Routers sit at mesh rows y = 1 to ``MESH_Y`` and columns x = 0 to
-``MESH_X - 1``. Scratchpad ``u_spm_<x>`` sits at row y = 0, on the south port of
-``u_router_<x>_1``. All network logic runs on ``clk_noc``. The scratchpad banks
-and their controller run on a second clock, which is ``clk_spm`` in func mode
-and ``clk_noc`` in sync mode.
+The chip's ``done`` is the AND of every router tile's ``done``, and its
+``error`` the OR of their ``error`` outputs. Routers sit at mesh rows y = 1
+to ``MESH_Y`` and columns x = 0 to ``MESH_X - 1``. Scratchpad ``u_spm_<x>``
+sits at row y = 0, on the south port of ``u_router_<x>_1``. All network logic
+runs on ``clk_noc``. The scratchpad banks and their controller run on a second
+clock, which is ``clk_spm`` in func mode and ``clk_noc`` in sync mode.
 
 The RTL is plain Verilog-2005 in ``rtl/``. The two partition masters are
 ``router_tile`` and ``spm_tile``. The top, ``noc_chip``, is written per
@@ -117,7 +118,8 @@ port                dir   width             meaning
 ``clk``             in    1                 network clock
 ``rst_n``           in    1                 network reset, active low
 ``enable``          in    1                 generator runs while high
-``done``            out   1                 generator finished its passes
+``done``            out   1                 generator finished its passes,
+                                            and stays set until ``rst_n``
 ``error``           out   1                 sticky: check mismatch, unexpected
                                             response or buffer overflow
 ``coord_x``         in    ``XW``            strap: mesh column
@@ -200,6 +202,10 @@ pass. After ``PASSES`` passes ``done`` is set. The generator presents its first
 request in the first cycle after the tile leaves reset, and the interface
 takes it there.
 
+``enable`` low holds back the generator's next request, and the generator goes
+on from there when ``enable`` rises. The pin reaches the generator through a
+two-flop synchronizer in the tile's clock.
+
 Scratchpad tile
 ===============
 
@@ -226,12 +232,14 @@ Operation
 
 The network side buffers requests (``BUF_DEPTH``), hands them one a cycle to
 the core side through the request FIFO, and keeps the requester, tag and kind
-of each in the tracker. The core side takes one request a cycle, provided the
-response FIFO has room for it and for the two requests that can be in its
-pipeline. It registers the bank enables, address and data, the bank is
-accessed at the next edge, and the word goes into the response FIFO a cycle
-later. The network side pairs each response with the oldest tracker entry, as
-the core answers in order, and sends it when it has a credit.
+of each in the tracker. Its input buffer returns credits as a router input
+does, four cycles after the flit was sent, when the request moves on at once.
+The core side takes one request a cycle, provided the response FIFO has room
+for it and for the two requests that can be in its pipeline. It registers the
+bank enables, address and data, the bank is accessed at the next edge, and the
+word goes into the response FIFO a cycle later. The network side pairs each
+response with the oldest tracker entry, as the core answers in order, and
+sends it when it has a credit.
 
 Clocks and resets
 =================
@@ -289,17 +297,22 @@ synchronizer in its own clock inside every partition (``reset_sync``). The top
 holds no register. ``rst_noc_n`` resets the router tiles and the scratchpads'
 network sides, and ``rst_spm_n`` resets the scratchpad cores.
 
+Once released, a reset must stay released for at least 16 cycles of the slower
+of ``clk_noc`` and the core clock. A clock may stop while its own domain's
+reset is asserted.
+
 The two sides of a scratchpad tell each other whether they are up through
 ``domain_link``. A side comes up once it is out of reset and has seen the
 other side acknowledge that reset (its ``echo`` low). The other side gives that
 acknowledge in the same cycle as it clears its own FIFO pointers. Traffic
 crosses only while both sides are up, and a side keeps its pointers cleared for
-as long as it sees the other side down. After a reset the FIFOs are therefore
-empty on both sides before anything crosses, however short the reset was. A
-pointer that the other side resets is never seen before that side is seen down,
-because the pointer synchronizers have one stage more than the ``up``
-synchronizer. The acknowledge is never seen before the cleared pointers,
-because its synchronizer has one stage more than the pointers'.
+as long as it sees the other side down. After a reset that keeps the spacing
+above, the FIFOs are therefore empty on both sides before anything crosses,
+however short the reset was. A pointer that the other side resets is never
+seen before that side is seen down, because the pointer synchronizers have one
+stage more than the ``up`` synchronizer. The acknowledge is never seen before
+the cleared pointers, because its synchronizer has one stage more than the
+pointers'.
 
 The table gives what a reset of one domain alone does, while the other keeps
 running.
