@@ -23,7 +23,9 @@ module domain_link (
 
   // Four stages against three for the pointers, so that the acknowledge is
   // never seen before the other side's cleared pointers. It resets high, so
-  // a stale low from before this reset cannot count as an acknowledge.
+  // its own stages never pass an old low as an acknowledge. A low that the
+  // other side still drives from an earlier reset would pass, which is why
+  // resets must keep their minimum spacing.
   sync_bits #(.STAGES(4), .RESET_VALUE(1)) u_echo_sync (
     .clk(clk), .rst_n(rst_n), .d(peer_echo), .q(peer_echo_sync)
   );

@@ -56,8 +56,8 @@ module router_tile #(
 
   reset_sync u_reset_sync (.clk(clk), .rst_in_n(rst_n), .rst_out_n(rst_local_n));
 
-  // The enable pin is static in use, so its synchronizer needs no reset
-  // and is already settled when the tile leaves reset.
+  // The enable synchronizer needs no reset. The tile leaves reset two edges
+  // after rst_n rises, and by then it holds the pin's value.
   reg [1:0] enable_sync;
 
   always @(posedge clk)

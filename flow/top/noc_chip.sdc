@@ -28,8 +28,8 @@ set_input_delay 200 -clock clk_spm [get_ports rst_spm_n]
 set_false_path -from [get_ports {rst_noc_n rst_spm_n enable}]
 
 # outputs
-# done and error are registered flags that the tester reads once a run is
-# over, so the paths to them are not timed either.
+# done and error are the tiles' flags, combined at the top without a register,
+# that the tester reads once a run is over, so their paths are not timed either.
 set_output_delay 200 -clock clk_noc [all_outputs]
 set_load 4 [all_outputs]
 set_false_path -to [get_ports {done error}]
